@@ -1,0 +1,302 @@
+Geyser-VFU specification
+========================
+
+Geyser-VFU is the vertex fetch unit of one shader core. It takes a typed
+buffer load for a 32-lane warp, reads the buffer descriptor, computes one
+address for each lane, merges the lanes that share a 64-byte line into one L1
+request, and converts the returned lines into 32-bit results that it writes
+back to the register file. The GPU has 96 shader cores and one unit in each.
+
+The unit is built in ASAP7 as two levels: ``vfu_slice``, which holds four
+lanes and is hardened once and placed eight times, and the top
+``geyser_vfu``. The core clock ``clk`` runs at 1.0 GHz at the slow corner (SS,
+0.63 V, 100 C), where one 64-byte beat a cycle matches the L1's 64 GB/s. The
+ports, registers and the obligations of the neighbours are in the interface
+document, *Geyser-VFU interface*.
+
+Operation
+---------
+
+A fetch goes through these steps:
+
+1. The front end takes the instruction and looks the descriptor index up in
+   its tag array. On a hit it dispatches the fetch to the eight slices and
+   gives it an entry of the fetch table.
+2. Each slice reads the descriptor from its own copy of the descriptor cache
+   and computes the address of each of its four lanes, with the bounds check.
+3. The coalescer collects the 32 lane addresses, issues one line request a
+   cycle, and tells the slices which lanes each request serves.
+4. Each beat that the L1 returns is broadcast to the slices. They write it
+   into their return queue, or bypass the queue when the merge is waiting for
+   it, and the merge crossbar places each lane's dwords into its staging.
+5. Once the fetch's last beat has merged, the writeback sequencer writes back
+   one component a cycle. Each lane selects and converts its component, and
+   the top assembles the 1,024-bit writeback from the eight slices.
+
+Fetches retire in order. Up to 16 fetches can be in flight, and up to 128
+data requests.
+
+Addresses and alignment
+-----------------------
+
+Lane *i*'s element starts at::
+
+    address = (base + index_i * stride + offset) mod 2**48
+
+with ``index_i`` and ``stride`` unsigned. The address bits below the component
+size (none for 8 bits, bit 0 for 16 bits, bits 1:0 for 32 bits and
+10:10:10:2) are taken as zero, so an element always starts on its component
+size. You keep base, stride and offset multiples of the component size, and
+the rule then changes nothing. The element is ``E`` bytes long: the component
+count times the component size, or 4 for 10:10:10:2.
+
+A lane is live when its mask bit is set and its index is below the record
+count. Only live lanes issue requests. Part 0 of a live lane is the line of
+its first byte, and part 1, when the element straddles a line boundary, the
+next line. An element of at most 16 bytes that starts on its component size
+covers at most four dwords, which is the width of one lane's staging buffer.
+
+A fetch in which no lane is live issues no request. It still takes a
+fetch-table entry and writes back its components, all zero, in its turn after
+the fetch ahead of it.
+
+Coalescing order
+----------------
+
+Each cycle the coalescer picks the lowest pending pair in the order lane 0
+part 0, lane 0 part 1, lane 1 part 0 and so on, issues a request for that
+line, and clears every pending pair of the same fetch on the same line. A
+coalesced vec4 FP32 fetch (consecutive indices, 16-byte stride, 64-byte
+aligned base) therefore issues 8 requests in 8 cycles. The coalescer holds two
+address sets, so the next fetch loads while the current one drains and
+back-to-back fetches lose no cycle. Data tags are given out in issue order,
+and the per-request notice (tag and the lanes and parts cleared) reaches the
+slices before the beat can.
+
+Conversion
+----------
+
+Component *c* (0 to count - 1) of an element is read from the bytes at
+``address + c * size``, little-endian. In 10:10:10:2 the components are bits
+9:0, 19:10, 29:20 and 31:30 of the dword at ``address``. An *n*-bit component
+*x* becomes a 32-bit result as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - type
+     - result
+   * - unorm
+     - the single-precision number nearest to x / (2\ :sup:`n` - 1), ties to
+       even. Because the binary expansion of this quotient is x's bits
+       repeated, no tie can occur, and 0 and 2\ :sup:`n` - 1 give exactly 0.0
+       and 1.0.
+   * - snorm
+     - the single-precision number nearest to max(x / (2\ :sup:`n-1` - 1),
+       -1), ties to even, with x read as two's complement. The most negative
+       code and the one above it both give -1.0; zero gives +0.0. For the
+       2-bit alpha the codes -2, -1, 0 and 1 give -1.0, -1.0, 0.0 and 1.0.
+   * - uint
+     - x zero-extended
+   * - sint
+     - x sign-extended
+   * - float
+     - 16 bits: the half-precision value exactly in single precision
+       (subnormals become normal numbers, infinities stay infinite, and a NaN
+       becomes a quiet NaN with the half's mantissa in bits 22:13 and bit 22
+       set); 32 bits: the bits unchanged
+
+Three combinations have no natural meaning and are fixed as follows: 32-bit
+unorm and snorm return the bits unchanged, and 8-bit and 10:10:10:2 float are
+converted as unorm. Type codes 5 to 7 are read as uint.
+
+Return path
+-----------
+
+The return path is fixed at 11 cycles at most, from the last beat of a fetch
+sampled at the east pins to its first writeback sampled at the west pins,
+because the scheduler releases registers on a count. Its stages are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - edge
+     - where
+     - what is registered
+   * - 1
+     - top, east strip
+     - L1 return input register; the merge sequencer decides in the cycle
+       after it
+   * - 2
+     - slice, east edge
+     - beat and merge command input registers
+   * - 3
+     - slice
+     - queue write, or the bypass register; queue read address
+   * - 4
+     - slice
+     - merge input register (bank select of the read data, or the bypass)
+   * - 5
+     - slice
+     - staging, through the merge crossbar; writeback command input register
+   * - 6
+     - slice
+     - component select and first conversion stage
+   * - 7
+     - slice, west edge
+     - second conversion stage, slice output register
+   * - 8
+     - top, west strip
+     - writeback output register
+
+A beat sampled at edge 1 that merges with no wait is written back at edge 8
+and sampled outside at edge 9: the return path length P is 8 cycles, and
+three cycles are left for a wait at the writeback port. The forward path from
+the operand port to the L1 request has no latency limit.
+
+Merge sequencer
+---------------
+
+The return queue holds 128 beats in four 64x256 macros. The slot is the data
+tag: bank = tag[0] and row = tag[6:1]. Bank 0 holds the even slots in two
+macros (bits 255:0 and 511:256) and bank 1 the odd ones. The eight slices'
+queues hold the same contents, because every slice receives every beat and
+every merge command.
+
+The merge sequencer keeps a presence bit for each slot and the read pointer,
+which is the next slot to merge in tag order. Each cycle it merges at most one
+beat:
+
+- if the beat at the input register is for the read pointer's slot and that
+  fetch's staging buffer is free, the beat bypasses the queue;
+- otherwise, if the read pointer's beat is present and its bank is not being
+  written in this cycle, it is read from the queue;
+- a beat that is not bypassed is written at its slot and sets its presence
+  bit.
+
+When a write and a read fall in one bank, the write wins and the read waits a
+cycle; with in-order returns the pointers then alternate banks. A fetch
+merges into staging buffer ``fetch[0]`` of each lane, so one fetch merges
+while the one before it writes back. The buffer becomes free once the
+previous fetch of the same parity has converted its last component.
+
+Credit limit
+------------
+
+Credits are granted against the unit's capacity, not only against free
+slots. The L1 may hold any credited beat as long as it likes and then send
+all of them back to back, so only beats that have arrived constrain what the
+rest can do. The credit logic walks the issued requests in order and grants
+the credit for the next one only if, when every credited beat still owed
+arrives one per cycle right after the last one that arrived, each beat still
+merges in the cycle its merge is planned, and every fetch that such a train
+completes starts its writeback within the slack of three cycles. Because
+returns are in order, the unit knows what each credited beat brings: whether
+it starts or ends a fetch, and that fetch's component count *C*.
+
+The logic keeps two figures of that worst case, measured from the arrival of
+the last credited beat: the writeback backlog *W* (cycles of writeback port
+occupancy beyond P) and, for each staging buffer, the cycle at which it is
+free. Each credit ages both by one cycle. A credit that ends a fetch needs
+*W* at most 3 and adds the fetch's *C*, plus the components of every
+zero-request fetch that follows it; a credit that starts a fetch needs its
+staging buffer free by that beat's merge. When no credited beat is owed, the
+figures are taken from the actual state, which ages with the clock. A fill
+beat uses one arrival cycle and nothing else.
+
+Since a later arrival can only shorten every wait, a credit that was safe
+when granted stays safe. A coalesced vec4 FP32 stream (8 beats, 4
+components) is never held back: its backlog returns to zero before the next
+fetch ends. Fetches with fewer beats than components are held to what the
+writeback port can take, and the more so the longer the L1's latency, because
+their credits wait for beats to arrive.
+
+The limit was checked in the Murphi model of the return pipeline, which
+covers arrival trains at the smallest size at which requests collide.
+
+Front end and descriptor cache
+------------------------------
+
+The tag array has 128 entries, indexed by descriptor index bits 6:0, each with
+a valid bit, the tag (index bits 9:7) and the component count. On a miss the
+front end stalls the operand port, issues a fill request for the line at
+``table_base + 16 * index`` (rounded down to its line) with tag {1, index[6:0]},
+and waits for the fill beat. The slices write the 16 bytes at byte
+16 * index[1:0] of the beat into their descriptor macros; the tag array
+captures the component count from the same beat. The front end then looks the
+index up again, and it hits.
+
+An invalidate clears every valid bit. It is taken in order with the fetches
+around it: those taken before it have already looked up their descriptors.
+A fill and a lookup of the same entry never meet, because the front end stalls
+while its fill is in flight. The operand port is held off while ``ENABLE`` is
+clear, while the fetch table is full, and while both address sets are
+reserved.
+
+Fetch table
+-----------
+
+The fetch table has 16 entries, given out in order at dispatch. An entry holds
+the destination, component count, request count and state of its fetch, and
+is freed after its last writeback. With 16 fetches in flight and 128 tags, a
+vec4 FP32 stream keeps its 8 cycles per fetch while the L1 returns a beat
+within about 100 cycles of its request; the workload run measures it at a
+stated latency.
+
+Resets and the ring crossing
+----------------------------
+
+Each reset is synchronised by a two-flop synchroniser on assertion and on
+release, so the internal resets and the port gating start and end at an edge
+of their own clock. The synchronised core reset forces ``op_ready``,
+``l1req_valid``, ``wb_valid`` and ``l1rsp_credit`` low after their
+registers, forces every clock gate open, and reaches the slices through two
+more register stages. A ``rst_n`` pulse of 8 cycles covers the synchroniser,
+that pipeline and a full cycle of reset in every slice.
+
+A ring access crosses to the core through a four-phase handshake. The ring
+side holds the access (kind, register number and data) and raises its request;
+the core side sees it through a two-flop synchroniser, performs the access,
+holds the read data and raises its acknowledge; the ring side sees that
+through its own synchroniser, captures the read data and drops its request;
+the core drops its acknowledge; the ring side sees it low, sends the reply,
+and is idle. The idle state of both sides is their reset state. The core side
+ignores a request while the ring domain is in reset, which it learns through
+a synchroniser of ``ring_rst_n``. A ``ring_rst_n`` pulse of 4 ring cycles (20
+core cycles) is long enough for the core side to see the request fall and to
+drop its acknowledge, so that after either reset alone an access is
+performed exactly once or not at all.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - item
+     - value
+     - from
+   * - return path length P
+     - 8 cycles
+     - stage table above
+   * - slack at the writeback port
+     - 3 cycles
+     - 11-cycle bound less P
+   * - return queue
+     - 128 beats
+     - tags 0 to 127
+   * - fetch table
+     - 16 entries
+     - 128 beats of vec4 FP32 in flight
+   * - merge width M
+     - 4 dwords a cycle
+     - set after the first synthesis; see the run records
+   * - vec4 FP32 fetch at one beat a cycle
+     - 8 cycles
+     - 8 beats, each merged in one cycle at M = 4
+   * - credits held by the L1
+     - 128 at most
+     - one per issued request still owed
