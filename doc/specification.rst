@@ -177,10 +177,17 @@ beat:
   bit.
 
 When a write and a read fall in one bank, the write wins and the read waits a
-cycle; with in-order returns the pointers then alternate banks. A fetch
-merges into staging buffer ``fetch[0]`` of each lane, so one fetch merges
-while the one before it writes back. The buffer becomes free once the
-previous fetch of the same parity has converted its last component.
+cycle. A fetch merges into staging buffer ``fetch[0]`` of each lane, so one
+fetch merges while the one before it writes back. The buffer becomes free
+once the previous fetch of the same parity has converted its last component,
+and a zero-request fetch holds its buffer until its last component too. The
+merge sequencer applies that condition to a queue read as well as to a
+bypass.
+
+With in-order returns the credit limit lets every data beat merge on
+arrival, so every beat bypasses the queue. Queue writes, presence bits and
+bank conflicts come into play only after a beat out of order, and the
+testbench's reordered-return run is what exercises them.
 
 Credit limit
 ------------
@@ -198,13 +205,18 @@ it starts or ends a fetch, and that fetch's component count *C*.
 
 The logic keeps two figures of that worst case, measured from the arrival of
 the last credited beat: the writeback backlog *W* (cycles of writeback port
-occupancy beyond P) and, for each staging buffer, the cycle at which it is
-free. Each credit ages both by one cycle. A credit that ends a fetch needs
-*W* at most 3 and adds the fetch's *C*, plus the components of every
-zero-request fetch that follows it; a credit that starts a fetch needs its
-staging buffer free by that beat's merge. When no credited beat is owed, the
-figures are taken from the actual state, which ages with the clock. A fill
-beat uses one arrival cycle and nothing else.
+occupancy beyond P) and, for each staging buffer, the wait until a merge into
+it is allowed. Each credit ages both by one cycle, or by two when nothing is
+owed, since a credit registered at one edge is used at the next at the
+earliest. A credit that ends a fetch needs *W* at most 3 and adds the fetch's
+*C*; a credit that starts a fetch needs its staging buffer free by that
+beat's merge. A zero-request fetch takes one decision cycle without a credit
+and adds its own *C*. While a beat is owed the figures do not age with the
+clock, because a late beat delays its own bookings by as much as it delays
+the train. When nothing is owed and the L1 return input register is empty,
+they are taken from the actual state of the writeback sequencer. A fill beat
+uses one arrival cycle and nothing else. The counters and conditions are
+given in full in *Geyser-VFU protocol models*, Credit rule.
 
 Since a later arrival can only shorten every wait, a credit that was safe
 when granted stays safe. A coalesced vec4 FP32 stream (8 beats, 4

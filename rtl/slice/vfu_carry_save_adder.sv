@@ -1,0 +1,20 @@
+// Carry-save adder
+module vfu_carry_save_adder #(
+  parameter int WIDTH = 48
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
+);
+
+  logic [WIDTH-2:0] majority;
+
+  assign sum = a ^ b ^ c;
+
+  // Drop the carry out of the top bit, since sums wrap at WIDTH bits
+  assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
+  assign carry = {majority, 1'b0};
+
+endmodule
