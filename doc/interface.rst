@@ -237,8 +237,8 @@ The L1 must keep these rules:
   beat that it still owes the unit, ignores ``l1req_valid`` and
   ``l1rsp_credit``, and sends nothing. It starts again with no credits.
 
-The unit never grants a credit beyond the requests that it has issued and
-not yet seen answered, and never lets the L1 hold more than 128 credits.
+The unit grants credits only for requests that the L1 has taken and not yet
+answered, and never lets the L1 hold more than 128 credits.
 Every beat that it receives gives back its credit by this rule, whether the
 beat is used or dropped. Under these rules every fetch writes back its first
 component at most 11 cycles after its last beat: the beat is sampled at edge

@@ -126,9 +126,9 @@ registered at edge *t* + 1.
 
 The logic handles one record a cycle, so a zero-request fetch delays the next
 credit by one cycle. A credit that was safe when it was granted stays safe,
-because a later arrival can only shorten every wait. For the same reason a
-record may be credited before the L1 takes its request: the beat then comes
-later than the rule assumes.
+because a later arrival can only shorten every wait. The RTL credits a
+record only once the L1 has taken its request, as the interface requires;
+the model credits a cycle later than that, which only delays the beat.
 
 The rule is exact while the L1 sends its owed beats back to back, and it is
 exact again whenever nothing is in flight. After the L1 has held beats, the

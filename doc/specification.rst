@@ -243,9 +243,11 @@ index up again, and it hits.
 An invalidate clears every valid bit. It is taken in order with the fetches
 around it: those taken before it have already looked up their descriptors.
 A fill and a lookup of the same entry never meet, because the front end stalls
-while its fill is in flight. The operand port is held off while ``ENABLE`` is
-clear, while the fetch table is full, and while both address sets are
-reserved.
+while its fill is in flight. The operand port is held off while ``ENABLE`` is clear and while the fetch
+table is full. An instruction taken while both coalescer address sets are
+reserved waits in the operand register until one is free, and the front end
+takes at most one instruction every two cycles, which a vec4 FP32 stream at 8
+cycles per fetch never notices.
 
 Fetch table
 -----------
