@@ -1,0 +1,5 @@
+# Geyser-VFU scan shift mode
+set mode scan_shift
+set core_period 10000
+set ring_period 10000
+source [file join [file dirname [info script]] top.sdc]
