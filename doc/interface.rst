@@ -288,11 +288,12 @@ and ``ring_in_valid`` is low for at least one cycle between packets.
      - data, least significant byte first; zero in a read request and in a
        write reply
 
-A unit forwards every packet that is not for it to ``ring_out`` one
-``ring_clk`` cycle later, with hops decreased by one in a request, and
-unchanged in a reply. It takes a request with hops 0, performs the access in
-the core, and then sends a reply of the same register number: the read data,
-or zero after a write. The ring master must keep one access outstanding on
+A unit forwards every packet that is not for it to ``ring_out`` two
+``ring_clk`` cycles after it samples each byte, because it must see the hops
+byte before it can pass byte 0 on. Hops are decreased by one in a request and
+left unchanged in a reply. It takes a request with hops 0, performs the access in
+the core, and then sends a reply of the same register number with hops 0: the
+read data, or zero after a write. The ring master must keep one access outstanding on
 the whole ring and send the next request only after the reply has come back.
 A unit whose core is in reset holds the access until the core leaves reset,
 so a configuration written during a core reset lands after it.
@@ -372,8 +373,16 @@ edge after it rises. From the edge at which it takes effect until it ends,
 ``l1rsp_valid`` is ignored. Instructions that the unit had taken before it are
 lost, so the scheduler must not count on their writebacks.
 
+The ring reset likewise takes effect at the third ``ring_clk`` edge after
+``ring_rst_n`` falls and ends at the third edge after it rises; from then
+until it ends ``ring_out_valid`` is low, and a packet may start at the edge
+at which it ends.
+
 A core reset alone leaves the ring node running. An access in flight stays
-pending and is performed once the core leaves reset. A ring reset alone lets
+pending and is performed once the core leaves reset, and its reply is sent.
+If the core had already performed a write before the reset took effect, the
+reset clears the register again, so you read back either the reset value or
+the written one. A ring reset alone lets
 the core run on. Its side of an access in flight returns to idle, the core
 completes or abandons the access, and the master, which gets no reply, must
 issue the access again once ``ring_rst_n`` is high.
@@ -381,8 +390,8 @@ issue the access again once ``ring_rst_n`` is high.
 Scheduler and master obligations
 --------------------------------
 
-- The scheduler keeps ``op_valid`` and ``op_instr`` stable from the cycle it
-  raises ``op_valid`` until the transfer.
+- The scheduler keeps ``op_valid``, ``op_instr`` and ``op_index`` stable from
+  the cycle it raises ``op_valid`` until the transfer.
 - The scheduler counts writebacks to release registers; a fetch writes back
   exactly its component count.
 - The ring master keeps one access outstanding on the whole ring.
