@@ -1,0 +1,127 @@
+# Implementation flow
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT ?= $(abspath $(FLOW_DIR)/..)
+BUILD ?= $(PROJECT)/build
+THREADS ?= 4
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+
+COMMON_RTL := $(addprefix $(PROJECT)/rtl/common/,vfu_pkg.sv vfu_sync.sv vfu_sram_64x256.sv vfu_sram_128x64.sv)
+SLICE_RTL ?= $(sort $(wildcard $(PROJECT)/rtl/slice/*.sv))
+TOP_RTL ?= $(sort $(wildcard $(PROJECT)/rtl/top/*.sv))
+SLICE_SDC ?= $(PROJECT)/constraints/vfu_slice/flow.sdc
+TOP_SDC ?= $(PROJECT)/constraints/geyser_vfu/flow.sdc
+STAGE_COMMON := $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/scan.tcl $(FLOW_DIR)/stages.tcl
+SLICE_VIEWS := $(BUILD)/vfu_slice/abstract
+
+SDC_vfu_slice = $(SLICE_SDC)
+SDC_geyser_vfu = $(TOP_SDC)
+SDC_INPUTS_vfu_slice = $(sort $(wildcard $(dir $(SLICE_SDC))*.sdc) $(wildcard $(PROJECT)/constraints/*.sdc))
+SDC_INPUTS_geyser_vfu = $(sort $(wildcard $(dir $(TOP_SDC))*.sdc) $(wildcard $(PROJECT)/constraints/*.sdc))
+RTL_vfu_slice = $(COMMON_RTL) $(SLICE_RTL)
+RTL_geyser_vfu = $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL)
+VIEWS_vfu_slice =
+VIEWS_geyser_vfu = $(SLICE_VIEWS)/vfu_slice.lef $(SLICE_VIEWS)/vfu_slice_slow.lib
+
+.PHONY: FORCE
+FORCE:
+
+# Write a stage's input signature, and touch it only when the content changes
+define signature
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) ; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Run one openroad stage with its log, and keep its status through the pipe: level, log name,
+# script and extra environment
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "flow: $(1) $(2)"
+	@{ QT_QPA_PLATFORM=offscreen $(4) LEVEL=$(1) PROJECT=$(PROJECT) LEVEL_BUILD=$(BUILD)/$(1) THREADS=$(THREADS) FLOW_SDC=$(SDC_$(1)) \
+	  SLICE_VIEWS=$(SLICE_VIEWS) $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/scripts/$(3).tcl; \
+	  echo $$? > $(BUILD)/$(1)/logs/$(2).status; } 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log | grep -E '^(flow|stage|timing|cells|macros|pins|scan|power|check|utilization|Error|\[ERROR)'
+	@exit $$(cat $(BUILD)/$(1)/logs/$(2).status)
+endef
+
+# Technology set-up, derived from the installed platform
+define setup_rules
+$(BUILD)/$(1)/setup/technology.sig: FORCE
+	$$(call signature,$(FLOW_DIR)/setup/technology.tcl $(FLOW_HOME)/platforms/asap7/config.mk)
+
+$(BUILD)/$(1)/setup/technology.tcl: $(BUILD)/$(1)/setup/technology.sig
+	tclsh $(FLOW_DIR)/setup/technology.tcl $(1) $(BUILD)/$(1)/setup
+endef
+
+# Synthesis through the kit's flow, with the set-up's don't-use list on the command line
+define synth_rules
+$(BUILD)/$(1)/1_synth.sig: $(BUILD)/$(1)/setup/technology.tcl FORCE
+	$$(call signature,$(RTL_$(1)) $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/synth/vfu_clock_gate.sv $(BUILD)/$(1)/setup/synth.mk,$(RTL_$(1)))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sig
+	@test -n "$(strip $(RTL_$(1)))" && test -f $(SDC_$(1)) || { echo "flow: $(1) has no RTL or no $(SDC_$(1))"; exit 1; }
+	@rm -rf $(BUILD)/$(1)/synth
+	@mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "flow: $(1) synthesis"
+	@$$(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/synth \
+	  PROJECT=$(PROJECT) COMMON_RTL="$(COMMON_RTL)" SLICE_RTL="$(SLICE_RTL)" TOP_RTL="$(TOP_RTL)" \
+	  SLICE_SDC=$(SLICE_SDC) TOP_SDC=$(TOP_SDC) NUM_CORES=$(THREADS) \
+	  SETUP_VT="$$$$(sed -n 's/^SETUP_VT := //p' $(BUILD)/$(1)/setup/synth.mk)" \
+	  DONT_USE_CELLS="$$$$(sed -n 's/^SETUP_DONT_USE := //p' $(BUILD)/$(1)/setup/synth.mk)" \
+	  $(BUILD)/$(1)/synth/results/asap7/$(1)/base/1_2_yosys.v > $(BUILD)/$(1)/logs/1_synth.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
+	@# Drop the parameter lists that the elaborator leaves on black boxes, which the netlist reader rejects
+	@perl -0pe 's/ #\(\n(?:\s+\.\w+\([^()\n]*\),?\n)+\s*\)//g' $(BUILD)/$(1)/synth/results/asap7/$(1)/base/1_2_yosys.v > $$@
+	@cp $(BUILD)/$(1)/synth/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/reports/1_synth.stat.txt
+endef
+
+# One openroad stage: level, database, previous database, script, extra inputs
+define stage_rules
+$(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(3) $(BUILD)/$(1)/setup/technology.tcl $(5) FORCE
+	$$(call signature,$(BUILD)/$(1)/$(3) $(BUILD)/$(1)/setup/technology.tcl $(5) $(FLOW_DIR)/scripts/$(4).tcl $(STAGE_COMMON) $(FLOW_DIR)/$(1)/plan.tcl $(SDC_INPUTS_$(1)))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
+	$$(call run_stage,$(1),$(2),$(4))
+endef
+
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call setup_rules,$(level))))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call synth_rules,$(level))))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),2_floorplan,1_synth.v,floorplan,$(VIEWS_$(level)))))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),2_pins,2_floorplan.odb,pins)))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),2_macros,2_pins.odb,macros)))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),2_pdn,2_macros.odb,pdn)))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),3_global,2_pdn.odb,global)))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),3_repair,3_global.odb,repair)))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),3_place,3_repair.odb,detail)))
+
+# Slice views for the top, one corner a session
+$(SLICE_VIEWS)/abstract.sig: $(BUILD)/vfu_slice/3_place.odb FORCE
+	$(call signature,$(BUILD)/vfu_slice/3_place.odb $(FLOW_DIR)/scripts/abstract.tcl $(STAGE_COMMON) $(SDC_INPUTS_vfu_slice))
+
+$(SLICE_VIEWS)/vfu_slice_%.lib: $(SLICE_VIEWS)/abstract.sig
+	$(call run_stage,vfu_slice,abstract_$*,abstract,CORNER=$*)
+
+# The slow corner's session writes the abstract too
+$(SLICE_VIEWS)/vfu_slice.lef: $(SLICE_VIEWS)/vfu_slice_slow.lib ;
+
+# Level targets
+.PHONY: slice-setup slice-synth slice-floorplan slice-pdn slice-place slice-abstract
+slice-setup: $(BUILD)/vfu_slice/setup/technology.tcl
+slice-synth: $(BUILD)/vfu_slice/1_synth.v
+slice-floorplan: $(BUILD)/vfu_slice/2_macros.odb
+slice-pdn: $(BUILD)/vfu_slice/2_pdn.odb
+slice-place: $(BUILD)/vfu_slice/3_place.odb
+slice-abstract: $(addprefix $(SLICE_VIEWS)/,vfu_slice.lef vfu_slice_slow.lib vfu_slice_fast.lib vfu_slice_typ.lib)
+
+.PHONY: top-setup top-synth top-floorplan top-pdn top-place
+top-setup: $(BUILD)/geyser_vfu/setup/technology.tcl
+top-synth: $(BUILD)/geyser_vfu/1_synth.v
+top-floorplan: $(BUILD)/geyser_vfu/2_macros.odb
+top-pdn: $(BUILD)/geyser_vfu/2_pdn.odb
+top-place: $(BUILD)/geyser_vfu/3_place.odb
+
+# Floorplan and scan check of the placed levels, then its bad-input case, which must be rejected
+.PHONY: floorplan-check
+floorplan-check: $(BUILD)/vfu_slice/3_place.odb $(BUILD)/geyser_vfu/setup/technology.tcl
+	@PROJECT=$(PROJECT) BUILD=$(BUILD) $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/tests/floorplan/check.tcl

@@ -1,0 +1,80 @@
+# Top floorplan
+
+# Outline in um: the slice column between two strips, twice as tall as wide
+set slice_width 291.60
+set slice_height 69.12
+set channel 11.88
+set strip 19.98
+set edge_margin 13.50
+set width [expr {$strip + $slice_width + $strip}]
+set height [expr {2 * $width}]
+set plan(die) [list 0 0 $width $height]
+set plan(core) [list 1.08 1.08 [expr {$width - 1.08}] [expr {$height - 1.08}]]
+
+# Slice views from the placed slice
+set views $::env(SLICE_VIEWS)
+set plan(macro_masters) {vfu_slice}
+set plan(macro_lefs) [list [file join $views vfu_slice.lef]]
+foreach corner {slow fast typ} {
+  set plan(macro_libs,$corner) [list [file join $views vfu_slice_$corner.lib]]
+}
+
+# Keep-out around every slice, in um, enough for pin access on M4
+set plan(macro_halo) 1.08
+
+# Slices in one column, slice 0 at the north, all in R0
+set plan(macros) {}
+for {set slice 0} {$slice < 8} {incr slice} {
+  set y [expr {$edge_margin + (7 - $slice) * ($slice_height + $channel)}]
+  lappend plan(macros) [list slice_$slice "^u_slice_$slice\$" vfu_slice R0 $strip $y]
+}
+
+# Pins by interface, edge, layer and span in um
+#
+# Each slice's lanes enter and leave the west edge at its own height, writebacks in the lower half as
+# inside the slice. Shared operand and writeback pins sit at the middle channel, and the L1 pins at
+# mid-height on the east edge, with the return data split around its control pins.
+set middle_low [expr {$edge_margin + 4 * $slice_height + 3 * $channel + 0.3}]
+set middle_high [expr {$middle_low + $channel - 0.6}]
+set plan(pins) {}
+for {set slice 0} {$slice < 8} {incr slice} {
+  set y [expr {$edge_margin + (7 - $slice) * ($slice_height + $channel)}]
+  set lanes_low [expr {128 * $slice}]
+  set lanes_high [expr {128 * $slice + 127}]
+  set mask_low [expr {4 * $slice}]
+  set mask_high [expr {4 * $slice + 3}]
+  lappend plan(pins) [list writeback_$slice west M4 [expr {$y + 0.5}] [expr {$y + 35.0}] \
+    [list "wb_data\[$lanes_high:$lanes_low\]" "wb_mask\[$mask_high:$mask_low\]"]]
+  lappend plan(pins) [list operand_$slice west M4 [expr {$y + 36.2}] [expr {$y + 70.8}] \
+    [list "op_index\[$lanes_high:$lanes_low\]"]]
+}
+lappend plan(pins) [list shared west M4 $middle_low $middle_high {clk rst_n op_valid op_ready op_instr wb_valid wb_dest}]
+lappend plan(pins) [list return_low east M4 [expr {$middle_low - 55.0}] [expr {$middle_low - 0.5}] {l1rsp_data[255:0]}]
+lappend plan(pins) [list request east M4 $middle_low $middle_high {l1req_valid l1req_ready l1req_addr l1req_tag l1rsp_valid l1rsp_tag l1rsp_credit}]
+lappend plan(pins) [list return_high east M4 [expr {$middle_high + 0.5}] [expr {$middle_high + 55.0}] {l1rsp_data[511:256]}]
+lappend plan(pins) [list scan_in north M5 20.0 150.0 {scan_en scan_in}]
+lappend plan(pins) [list ring_in north M5 160.0 200.0 {ring_clk ring_rst_n ring_in_valid ring_in_data}]
+lappend plan(pins) [list scan_out south M5 20.0 150.0 {scan_out}]
+lappend plan(pins) [list ring_out south M5 160.0 200.0 {ring_out_valid ring_out_data}]
+
+# Scan chains of the top's own flops: first chain number, count and clock
+set plan(chains) {32 7 clk 39 1 ring_clk}
+
+# Power grid: rails in the strips and channels, an M7, M8 and M9 mesh over the die, stacked vias
+# from the top straps down to the rails and to the slices' M6 straps
+set plan(rails) {M1 M2}
+set plan(straps) {
+  {M7 0.544 0.32 21.6 4.0}
+  {M8 1.6 0.8 21.6 4.0}
+  {M9 1.6 0.8 21.6 8.0}
+}
+set plan(connects) {{M1 M2} {M2 M7} {M7 M8} {M8 M9}}
+set plan(macro_connects) {{M6 M7}}
+set plan(supply_pins) M9
+set plan(cut_pitch) {
+  {M1 M2} {}
+  {M2 M7} {}
+  {M7 M8} {}
+  {M8 M9} {-cut_pitch {0.114 0.114}}
+  {M6 M7} {-cut_pitch {0.078 0.078}}
+}

@@ -1,0 +1,218 @@
+# Stage set-up
+
+set level $::env(LEVEL)
+set stage_start [clock seconds]
+set project $::env(PROJECT)
+set build $::env(LEVEL_BUILD)
+source [file join $build setup technology.tcl]
+source [file join $project flow stages.tcl]
+source [file join $project flow $level plan.tcl]
+set_thread_count $::env(THREADS)
+file mkdir [file join $build reports]
+
+proc report_file {name} {
+  global build
+  return [file join $build reports $name]
+}
+
+# Read the kit's and the macros' physical views
+proc read_physical {} {
+  global tech plan
+  read_lef $tech(tech_lef)
+  foreach lef $tech(cell_lefs) {
+    read_lef $lef
+  }
+  foreach lef $plan(macro_lefs) {
+    read_lef $lef
+  }
+}
+
+# Read one corner's timing views, cells first and macros after
+proc read_timing {corner} {
+  global tech plan
+  source $tech(liberty_messages)
+  foreach lib $tech(${corner}_libs) {
+    read_liberty $lib
+  }
+  foreach lib $plan(macro_libs,$corner) {
+    read_liberty $lib
+  }
+  foreach lib $tech(${corner}_driver_libs) {
+    read_liberty $lib
+  }
+}
+
+# Read the SDC and stop on any name that matches nothing
+proc read_constraints {} {
+  global build
+  set sdc $::env(FLOW_SDC)
+  if {![file exists $sdc]} {
+    error "constraints: $sdc does not exist"
+  }
+  tee -variable log [list read_sdc $sdc]
+  write_report read_sdc.log $log
+  set misses [regexp -all -inline -line {^.*(not found|matches nothing|no .* objects).*$} $log]
+  if {[llength $misses] > 0} {
+    puts [join $misses "\n"]
+    error "constraints: [llength $misses] SDC names match nothing"
+  }
+}
+
+# Load the previous stage's database with the slow corner
+proc load_stage {name} {
+  global build tech
+  read_db [file join $build $name.odb]
+  read_timing slow
+  read_constraints
+  source $tech(set_rc)
+  set_wire_rc -clock -layer M5
+  set_dont_use $tech(dont_use)
+  set_dont_use [get_lib_cells *_ASAP7_75t_R]
+}
+
+proc save_stage {name} {
+  global build stage_start
+  write_db [file join $build $name.odb]
+  puts "stage: wrote [file join $build $name.odb] after [expr {[clock seconds] - $stage_start}] s"
+}
+
+proc write_report {name text} {
+  set handle [open [report_file $name] w]
+  puts $handle $text
+  close $handle
+}
+
+# Fail on endpoints that the SDC leaves untimed; an endpoint that only a set_max_delay bounds
+# (an asynchronous reset into its synchroniser) counts as constrained
+proc check_constraints {stage} {
+  tee -variable log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+  write_report $stage.check_setup.rpt $log
+  set count 0
+  set bounded 0
+  set section ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^Warning: There (are|is) (\d+) (.*)\.$} $line -> - number section]} {
+      if {![string match "unconstrained endpoint*" $section]} {
+        incr count $number
+      }
+    } elseif {[string match "unconstrained endpoint*" $section] && [regexp {^\s+(\S+)$} $line -> name]} {
+      set paths [find_timing_paths -to [get_pins $name] -path_delay max]
+      if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] ne "INF"} {
+        incr bounded
+      } else {
+        puts "constraints: $name is unconstrained"
+        incr count
+      }
+    }
+  }
+  if {$count > 0} {
+    puts $log
+    error "constraints: check_setup reports $count problems"
+  }
+  puts "stage: check_setup clean, $bounded endpoints bounded by set_max_delay alone"
+}
+
+# Report slack and the worst paths at the slow corner
+proc report_timing_summary {stage} {
+  set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  puts [format "timing: %s WNS %.1f ps TNS %.1f ps" $stage $wns $tns]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > [report_file $stage.paths.rpt]
+  report_checks -path_delay max -group_path_count 1 -digits 1
+  return [list $wns $tns]
+}
+
+# Count cells by kind
+proc report_cell_kinds {stage} {
+  global tech
+  set counts [dict create instances 0 flops 0 clock_gates 0 buffers 0 inverters 0 taps 0 macros 0 fast_vt 0 logic 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    dict incr counts instances
+    if {[$master isBlock]} {
+      dict incr counts macros
+    } elseif {[string match TAPCELL* $name]} {
+      dict incr counts taps
+    } elseif {[string match {DFF*} $name] || [string match {SDF*} $name]} {
+      dict incr counts flops
+    } elseif {[string match ICG* $name]} {
+      dict incr counts clock_gates
+    } elseif {[string match BUF* $name] || [string match HB* $name]} {
+      dict incr counts buffers
+    } elseif {[string match INV* $name]} {
+      dict incr counts inverters
+    } else {
+      dict incr counts logic
+    }
+    if {[string match "*_ASAP7_75t_$tech(vt_fast)" $name]} {
+      dict incr counts fast_vt
+    }
+  }
+  set handle [open [report_file $stage.cells.rpt] w]
+  dict for {key value} $counts {
+    puts $handle "$key $value"
+  }
+  close $handle
+  puts "cells: $stage [dict get $counts instances] instances, [dict get $counts flops] flops,\
+    [dict get $counts clock_gates] clock gates, [dict get $counts buffers] buffers,\
+    [dict get $counts inverters] inverters, [dict get $counts macros] macros,\
+    [dict get $counts fast_vt] $tech(vt_fast)VT"
+  return $counts
+}
+
+# Fail on a macro that is unplaced, off the grid, outside the core or overlapping another
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set errors 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "macros: [$inst getName] is [$inst getPlacementStatus]"
+      incr errors
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macros: [$inst getName] leaves the core"
+      incr errors
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      puts "macros: [$inst getName] is off the manufacturing grid"
+      incr errors
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {[$first getId] >= [$second getId]} {
+        continue
+      }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        puts "macros: [$first getName] overlaps [$second getName]"
+        incr errors
+      }
+    }
+  }
+  if {$errors > 0} {
+    error "macros: $errors illegal macros"
+  }
+  puts "macros: [llength $macros] legal"
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

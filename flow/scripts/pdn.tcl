@@ -1,0 +1,41 @@
+# Power grid
+source [file join [file dirname [info script]] load.tcl]
+load_stage 2_macros
+
+# Connect every supply pin to the one supply
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid: rails, straps and the vias between them
+define_pdn_grid -name core -voltage_domains CORE -pins $plan(supply_pins)
+foreach layer $plan(rails) {
+  add_pdn_stripe -grid core -layer $layer -width 0.018 -pitch 0.54 -offset 0 -followpins
+}
+foreach strap $plan(straps) {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+foreach pair $plan(connects) {
+  add_pdn_connect -grid core -layers $pair {*}[dict get $plan(cut_pitch) $pair]
+}
+
+# Reach each macro's own supply pins from the straps above them
+set halo $plan(macro_halo)
+foreach master $plan(macro_masters) {
+  define_pdn_grid -name macro_$master -voltage_domains CORE -macro -cells $master \
+    -halo [list $halo $halo $halo $halo]
+  foreach pair $plan(macro_connects) {
+    add_pdn_connect -grid macro_$master -layers $pair {*}[dict get $plan(cut_pitch) $pair]
+  }
+}
+pdngen
+
+# Stop on any supply pin left unconnected
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file [report_file pdn_$net.rpt]
+}
+puts "power: grid checked on VDD and VSS"
+
+save_stage 2_pdn

@@ -1,0 +1,23 @@
+# Electrical and timing repair
+source [file join [file dirname [info script]] load.tcl]
+load_stage 3_global
+
+# Drop the buffers that timing-driven placement kept, so that high-fanout nets such as scan_en
+# are rebuilt as trees under the fanout limit rather than as the placer's slew chains
+remove_buffers
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout in the primary Vt
+set_dont_use [get_lib_cells *_ASAP7_75t_$tech(vt_fast)]
+set_max_fanout $place(max_fanout) [current_design]
+repair_design -max_wire_length $place(max_wire_length) -verbose
+report_cell_kinds repair_design
+
+# Repair setup with the stage margin, the fast Vt now allowed within the platform's don't-use list
+unset_dont_use [get_lib_cells *_ASAP7_75t_$tech(vt_fast)]
+set_dont_use $tech(dont_use)
+repair_timing -setup -setup_margin $margin(place) -repair_tns 100 -verbose
+report_cell_kinds repair_timing
+report_timing_summary repair
+
+save_stage 3_repair
