@@ -58,21 +58,23 @@ the plan and the requirements.
      - serious
      - Four-phase handshake whose idle state is the reset state of both
        sides; the core ignores a request while the ring domain is in reset.
-     - bench run ``test=ring_reset`` (each cycle of a transfer, exactly one
-       write lands)
+     - bench runs ``test=ring_reset`` and ``test=reset_sweep`` (a reset in
+       each cycle of a transfer; the write lands once or not at all)
    * - DR-6
      - A fetch with record count 0 or an empty mask allocates no tag and
        never writes back.
      - serious
      - Every fetch takes a fetch-table entry; one with no request retires in
        its turn and writes back zeros.
-     - bench run ``test=zero``
+     - bench run ``test=streams`` (record-count-0 and empty-mask fetches
+       between vec4 fetches)
    * - DR-7
      - A divergent scalar fetch sends its per-lane request numbers only at
        the end of coalescing, and its first beat waits 17 cycles for them.
      - serious
      - Each request sends the lanes and parts it cleared as it issues.
-     - bench run ``test=divergent`` at the L1's minimum latency
+     - bench run ``test=streams`` (divergent scalar fetches at the L1's
+       minimum latency)
    * - DR-8
      - The 12 um middle channel cannot turn the 512-bit beat west.
      - serious
@@ -120,14 +122,17 @@ the plan and the requirements.
      - The ring master keeps one access outstanding on the whole ring, and
        every access, a write too, gets a reply once the core has
        acknowledged it.
-     - bench run ``test=ring`` (configuration during a core reset)
+     - bench runs ``test=ring`` (a request before the previous reply is
+       dropped) and ``test=core_reset`` (``ENABLE`` written during a long
+       core reset lands after it)
    * - DR-15
      - The top's static IR drop is analysed with only the top's own cells as
        load, although the slices' power flows through the top mesh.
      - serious
      - The top's analysis loads each slice with the power from its own
        sign-off run, at its supply pins.
-     - top-level IR drop run (not built yet)
+     - top-level IR drop run; not built yet, so the rule stands in the
+       specification
    * - DR-16
      - Eight fetches in flight fill only half the queue, so a vec4 stream
        slows down once the L1 takes more than about 52 cycles.

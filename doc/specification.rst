@@ -283,6 +283,58 @@ core cycles) is long enough for the core side to see the request fall and to
 drop its acknowledge, so that after either reset alone an access is
 performed exactly once or not at all.
 
+Floorplan
+---------
+
+ASAP7 routes M7 vertically and the slices use only M1 to M6, so the top can
+cross a slice only from north to south on M7. East-west traffic at the top
+must go through the channels between slices, and the floorplan keeps it
+inside the slices. The top is twice as tall as it is wide, with the eight
+slices in one column, ``u_slice_0`` at the north, channels of at most 12 um,
+a west strip for the port registers, front end, coalescer and writeback, an
+east strip for the L1 registers, credit logic, merge sequencer and the beat
+trunk, and north and south margins for the ring and scan pins. The beat runs
+up and down the east strip and enters each slice on its east edge (DR-8).
+Inside a slice the data flows from east to west: the four queue macros form
+two facing pairs (orientations MY and R0, pins on M4 toward the channel
+between them), then the crossbar and staging, the converters, and the
+descriptor macros and address generators by the west edge. The sizes, which
+the first synthesis set, are in *Geyser-VFU implementation*, Slice floorplan
+and Top floorplan.
+
+Slice utilization is standard-cell area, taps included and fill and decap
+excluded, over the core area not covered by macros and their halos. It is
+48% at RTL freeze.
+
+Clocking
+--------
+
+``clk`` clocks the whole core, both levels. Each slice has its own tree from
+its ``clk`` pin, and the top's tree drives the eight slice pins, balanced
+against each slice's insertion delay, and the top's own registers. The SRAM
+clocks are placed early (about 60 to 100 ps ahead of the flops) to meet the
+macros' 50 ps input hold without buffers and to give the read path time.
+``ring_clk`` clocks only the ring node and the ring side of the crossing. In
+mode ``scan_shift`` both clocks run at 100 MHz and ``scan_en`` is 1; every
+clock gate's test enable is ``scan_en``.
+
+Every top-level port is registered right behind its pin, and every slice
+port inside the slice at its edge, so each path across the boundary is one
+cycle of wire between two registers. The top takes about 70% of that cycle;
+*Geyser-VFU timing constraints* derives the budgets.
+
+Power
+-----
+
+There is one supply, VDD and VSS. The slice grid has M1 and M2 rails and M5
+and M6 straps, with its pins on M6; the top has an M8 and M9 mesh over the
+die with via stacks to the slices' M6 pins. The 3% static drop per rail is
+shared as 2% for the top and 1% for the slice. The SRAMs draw 2.5 mW for each
+64x256 macro and 1.5 mW for each 128x64 macro. Because the slices' current
+flows through the top's mesh, the top's analysis loads each slice with the
+power of its own sign-off run at its supply pins, and fails if a slice draws
+none; the two levels' drops are then added (DR-15).
+
 Sizes and margins
 -----------------
 

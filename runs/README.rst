@@ -1,0 +1,94 @@
+Geyser-VFU runs
+===============
+
+Each run that decided something has a record beside this page. Figures are
+at the slow corner (SS, 0.63 V, 100 C) with the SDC's 5% derates and 30 ps
+setup uncertainty, with ideal clocks, since no level has a clock tree yet.
+Hold, overflow and DRC wait for the clock tree and routing. Areas are
+standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 12 11 10 11 7 8 6 9 10
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - R1
+     - slice
+     - fbba900
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,585
+     - `R1 <R1_slice_synthesis.rst>`_
+   * - R2
+     - top
+     - cd1a408
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,362
+     - `R2 <R2_top_synthesis.rst>`_
+   * - R3
+     - slice
+     - fbba900
+     - detailed placement
+     - +47.1
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 4,585 at synthesis
+     - `R3 <R3_slice_placement.rst>`_
+   * - R4
+     - top
+     - cd1a408
+     - detailed placement
+     - -790.4
+     - -198.6
+     - not run
+     - not run
+     - not run
+     - 5,362 at synthesis
+     - `R4 <R4_top_placement.rst>`_
+   * - R5
+     - top
+     - cd1a408
+     - repair (stopped)
+     - -1131
+     - 
+     - not run
+     - not run
+     - not run
+     - 
+     - `R5 <R5_top_coalescer_region.rst>`_
+   * - R6
+     - top
+     - cd1a408
+     - repair
+     - -930
+     - 
+     - not run
+     - not run
+     - not run
+     - 
+     - `R6 <R6_top_abc_area.rst>`_
+
+The RTL column names the commit whose RTL the run used. R3 to R6 were made
+while that RTL was in review, before it was committed, from the same source
+files.

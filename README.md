@@ -1,0 +1,77 @@
+# Geyser-VFU
+
+Geyser-VFU is the vertex fetch unit of a GPU shader core. It takes a typed
+buffer load for a 32-lane warp, reads the buffer descriptor, computes each
+lane's address, merges the lanes that share a 64-byte line into one L1
+request, and converts the returned lines into 32-bit results for the register
+file. It is built in ASAP7 at 1.0 GHz as two levels: the lane-quad slice
+`vfu_slice`, hardened once and placed eight times, and the top `geyser_vfu`.
+
+![geyser_vfu after placement](runs/pictures/geyser_vfu_place.png)
+
+The design is **not signed off**. Both levels are synthesized and placed; no
+level has a clock tree, routing or GDS yet, and the top misses its placed
+timing target.
+
+## Targets and results
+
+Figures come from commit `@FIGURE_COMMIT@` unless the run named says
+otherwise; the runs are described in [runs/](runs/README.rst).
+
+| target | specification | result | run |
+|---|---|---|---|
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +47.1 ps at placement; top: WNS -790.4 ps at placement | R3, R4 |
+| return latency, last beat to first writeback | 11 cycles at most | 8 cycles (`FIGURE return_latency`) | bench `test=workload` |
+| coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4 | 8 cycles (`FIGURE vec4_cycles`), also at an L1 latency of 100 | bench `test=workload`, `test=long_latency` |
+| merge width M | 2 to 4 | 4 | R1 |
+| slice instances (estimate 25,000) | 50,000 planned size | 32,130 after synthesis, 36,645 placed | R1, R3 |
+| top's own instances (estimate 14,000) | 28,000 planned size | 38,310 after synthesis, 62,023 placed (11,389 of them taps) | R2, R4 |
+| slice utilization | 48% at RTL freeze | 49.4% placed | R3 |
+| channels between slices | 12 um at most | 11.88 um | R4 |
+| SLVT share | 28% of instances at most | slice 0.8%, top 6.2% | R3, R4 |
+| static IR drop | 3% per rail | not analysed yet | |
+| pre-route RC against extraction | 90% of nets within 10% | not run yet | |
+| global route to extracted WNS | within 30 ps | not run yet | |
+
+## Status
+
+Closed:
+- Specification, interface, review table and protocol models, in `doc/`.
+- Full-size RTL of both levels, one module per file, in `rtl/`.
+- Self-checking testbench with a reference model, twelve runs, the 11-cycle
+  bound asserted on every in-order fetch, in `tb/`; a four-state Icarus run
+  in `tests/xcheck/`.
+- Constraints by mode for both levels in `constraints/`, and the sign-off
+  configuration in `signoff/` and `designs/`.
+- Flow of both levels through detailed placement in `flow/`, with scan
+  chains stitched at placement and a floorplan check in `tests/floorplan/`.
+
+Open (each stands in `signoff/pending`):
+- The top misses placed timing by 790 ps: the coalescer's pick-compare-clear
+  loop, the front end's descriptor lookup and several return-side paths need
+  shallower logic.
+- Clock trees, routing, GDS, slice views from a routed slice, IR drop, and
+  the sign-off runs of every check that needs a layout.
+- Coverage is not yet held in CI.
+
+## Using it
+
+You need the machine's tools: the `signoff` command (the project's
+sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform
+(`FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout, and the Murphi
+model checker Rumur (Debian package `rumur`, for `make model` only).
+
+| command | what it does |
+|---|---|
+| `make ci` | what CI runs (the test command) |
+| `make lint` | Verilator lint of the RTL |
+| `make bench` | lock, design and bench checks of both levels |
+| `make model` | the two Murphi models (outside CI) |
+| `make slice-place`, `make top-place` | the flow through detailed placement |
+| `make floorplan-check` | the floorplan and scan check of the placed levels |
+
+`THREADS` (default 4) pins the thread count of every run. Build output goes
+to `build/`.
+
+Only SIGNOFF PASS from `signoff run` signs a level off. Until then, each
+miss stands in `signoff/pending` with its figure and cause.
