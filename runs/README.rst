@@ -68,7 +68,7 @@ standard-cell area without macros.
      - `R4 <R4_top_placement.rst>`_
    * - R5
      - top
-     - cd1a408
+     - before cd1a408
      - repair (stopped)
      - -1131
      - 
@@ -79,7 +79,7 @@ standard-cell area without macros.
      - `R5 <R5_top_coalescer_region.rst>`_
    * - R6
      - top
-     - cd1a408
+     - before cd1a408
      - repair
      - -930
      - 
@@ -89,6 +89,8 @@ standard-cell area without macros.
      - 
      - `R6 <R6_top_abc_area.rst>`_
 
-The RTL column names the commit whose RTL the run used. R3 to R6 were made
-while that RTL was in review, before it was committed, from the same source
-files.
+The RTL column names the commit whose RTL the run used. R3 and R4 were
+first made on that RTL before it was committed, and then repeated on a clean
+checkout of commit 9bfdeac (which holds the same RTL) with the same figures.
+R5 and R6 were made on the RTL under review before it was committed and were
+not repeated.

@@ -4,6 +4,9 @@ set -u
 cd "$(dirname "$0")/../.."
 
 threads=${THREADS:-4}
+
+# Mutants repeat the bench many times; give them most of the machine
+mutant_jobs=${MUTANT_JOBS:-8}
 out=build/ci
 mkdir -p "$out"
 passed=0
@@ -63,7 +66,7 @@ step_background top-synth make top-synth THREADS=$threads
 
 # Function checks of both levels
 step lock signoff lock
-step top-function signoff run signoff/geyser_vfu.toml --only lock,design,bench,mutants -j "$threads" --out "$out/geyser_vfu-function"
+step top-function signoff run signoff/geyser_vfu.toml --only lock,design,bench,mutants -j "$mutant_jobs" --out "$out/geyser_vfu-function"
 step slice-function signoff run signoff/vfu_slice.toml --only lock,design,bench -j "$threads" --out "$out/vfu_slice-function"
 step xcheck bash tests/xcheck/run.sh
 

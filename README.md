@@ -15,8 +15,9 @@ timing target.
 
 ## Targets and results
 
-Figures come from commit `@FIGURE_COMMIT@` unless the run named says
-otherwise; the runs are described in [runs/](runs/README.rst).
+Figures come from commit `9bfdeac`: `make ci` and `make top-place` on a
+clean checkout of it, which reproduced the run records' figures exactly. The
+runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
