@@ -245,9 +245,11 @@ around it: those taken before it have already looked up their descriptors.
 A fill and a lookup of the same entry never meet, because the front end stalls
 while its fill is in flight. The operand port is held off while ``ENABLE`` is clear and while the fetch
 table is full. An instruction taken while both coalescer address sets are
-reserved waits in the operand register until one is free, and the front end
-takes at most one instruction every two cycles, which a vec4 FP32 stream at 8
-cycles per fetch never notices.
+reserved waits in the operand register until one is free. The front end reads
+the tag array a cycle before the hit check, so it takes at most one
+instruction every three cycles, which a vec4 FP32 stream at 8 cycles per
+fetch never notices. A fill request's line is formed from the table base as
+read in that cycle.
 
 Fetch table
 -----------

@@ -88,9 +88,19 @@ standard-cell area without macros.
      - not run
      - 
      - `R6 <R6_top_abc_area.rst>`_
+   * - R7
+     - top
+     - cd1a408 and later
+     - detailed placement
+     - -695.8 best
+     - -115.6
+     - not run
+     - not run
+     - not run
+     -
+     - `R7 <R7_top_region_and_slvt.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
 checkout of commit 9bfdeac (which holds the same RTL) with the same figures.
-R5 and R6 were made on the RTL under review before it was committed and were
-not repeated.
+R5 to R7 were made on the RTL under review and were not repeated.

@@ -82,6 +82,7 @@ module geyser_vfu
   logic                          push_valid;
   logic                          push_zero;
   logic [LINE_BITS-1:0]          push_line;
+  logic                          push_part;
   logic [6:0]                    push_tag;
   logic [FETCH_BITS-1:0]         push_fetch;
   logic                          push_first;
@@ -240,6 +241,7 @@ module geyser_vfu
     .push_valid    (push_valid),
     .push_zero     (push_zero),
     .push_line     (push_line),
+    .push_part     (push_part),
     .push_tag      (push_tag),
     .push_fetch    (push_fetch),
     .push_first    (push_first),
@@ -256,6 +258,7 @@ module geyser_vfu
     .push_valid         (push_valid),
     .push_zero          (push_zero),
     .push_line          (push_line),
+    .push_part          (push_part),
     .push_tag           (push_tag),
     .push_fetch         (push_fetch),
     .push_first         (push_first),
@@ -313,7 +316,6 @@ module geyser_vfu
     .rec_last       (rec_last),
     .issue_pointer  (issue_pointer),
     .l1req_valid    (l1req_valid),
-    .l1req_ready    (l1req_ready),
     .read_pointer   (read_pointer),
     .slot_owed      (slot_owed),
     .fill_owed      (fill_owed),

@@ -23,6 +23,7 @@ module vfu_coalescer
   output logic                          push_valid,
   output logic                          push_zero,
   output logic [LINE_BITS-1:0]          push_line,
+  output logic                          push_part,
   output logic [6:0]                    push_tag,
   output logic [FETCH_BITS-1:0]         push_fetch,
   output logic                          push_first,
@@ -38,6 +39,7 @@ module vfu_coalescer
   logic [1:0][LANES*LINE_BITS-1:0]      set_line;
   logic [1:0][PAIRS-1:0]                pending;
   logic [1:0][LANES-1:0]                picked;
+  logic [1:0]                           set_part;
   logic [1:0]                           pending_any;
   logic [1:0]                           empty_fetch;
   logic [1:0]                           first;
@@ -52,7 +54,6 @@ module vfu_coalescer
   logic [LANES-1:0][LINE_BITS-1:0]      active_line;
   logic [PAIRS-1:0]                     active_pending;
   logic [LANES-1:0]                     lane_picked;
-  logic [LANES-1:0]                     part_0_pending;
   logic                                 picked_part;
   logic [LINE_BITS-1:0]                 base_line;
   logic [LINE_BITS-2:0]                 carry_source;
@@ -101,6 +102,7 @@ module vfu_coalescer
       .line          (set_line[set_index]),
       .pending       (pending[set_index]),
       .picked        (picked[set_index]),
+      .picked_part   (set_part[set_index]),
       .pending_any   (pending_any[set_index]),
       .empty_fetch   (empty_fetch[set_index]),
       .first         (first[set_index]),
@@ -124,12 +126,7 @@ module vfu_coalescer
   assign active_pending = (pending[0] & {PAIRS{from_set[0]}}) | (pending[1] & {PAIRS{from_set[1]}});
   assign lane_picked = (picked[0] & {LANES{from_set[0]}}) | (picked[1] & {LANES{from_set[1]}});
 
-  // The picked lane serves part 1 once its part 0 has gone
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_part
-    assign part_0_pending[lane] = active_pending[2*lane];
-  end
-
-  assign picked_part = |(lane_picked & ~part_0_pending);
+  assign picked_part = (set_part[0] & from_set[0]) | (set_part[1] & from_set[1]);
 
   // Select the line of the picked lane
   for (genvar bit_index = 0; bit_index < LINE_BITS; bit_index++) begin : g_select
@@ -220,7 +217,8 @@ module vfu_coalescer
   // A request was its fetch's last when its set has nothing left a cycle later
   assign push_valid = issued_valid;
   assign push_zero = issued_zero;
-  assign push_line = issued_base + LINE_BITS'(issued_part);
+  assign push_line = issued_base;
+  assign push_part = issued_part;
   assign push_tag = issued_tag;
   assign push_fetch = issued_fetch;
   assign push_first = issued_first;

@@ -18,6 +18,7 @@ module vfu_coalescer_set
   output logic [LANES*LINE_BITS-1:0]    line,
   output logic [2*LANES-1:0]            pending,
   output logic [LANES-1:0]              picked,
+  output logic                          picked_part,
   output logic                          pending_any,
   output logic                          empty_fetch,
   output logic                          first,
@@ -34,6 +35,8 @@ module vfu_coalescer_set
   logic [PAIRS-1:0]                     pending_load;
   logic [LANES-1:0]                     lane_pending;
   logic [LANE_LEVELS:0][LANES-1:0]      below;
+  logic [LANE_LEVELS:0][LANES-1:0]      node_any;
+  logic [LANE_LEVELS:0][LANES-1:0]      node_part;
   logic                                 busy;
 
   // Lines and fetch id, written only at load
@@ -74,6 +77,27 @@ module vfu_coalescer_set
   end
 
   assign picked = lane_pending & ~below[LANE_LEVELS];
+
+  // Find the part of the picked lane with a priority tree beside the prefix,
+  // so that it is ready with the pick rather than after it
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_leaf
+    assign node_any[0][lane] = lane_pending[lane];
+    assign node_part[0][lane] = ~pending[2*lane];
+  end
+
+  for (genvar level = 0; level < LANE_LEVELS; level++) begin : g_part
+    for (genvar node = 0; node < LANES; node++) begin : g_node
+      if (node < (LANES >> (level + 1))) begin : g_join
+        assign node_any[level + 1][node] = node_any[level][2*node] | node_any[level][2*node + 1];
+        assign node_part[level + 1][node] = node_any[level][2*node] ? node_part[level][2*node] : node_part[level][2*node + 1];
+      end else begin : g_unused
+        assign node_any[level + 1][node] = 1'b0;
+        assign node_part[level + 1][node] = 1'b0;
+      end
+    end
+  end
+
+  assign picked_part = node_part[LANE_LEVELS][0];
   assign pending_any = |pending;
 
   // Pending pairs and fetch state

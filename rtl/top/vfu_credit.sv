@@ -12,7 +12,6 @@ module vfu_credit
   input  logic                  rec_last,
   input  logic [7:0]            issue_pointer,
   input  logic                  l1req_valid,
-  input  logic                  l1req_ready,
   input  logic [7:0]            read_pointer,
   input  logic [TAGS-1:0]       slot_owed,
   input  logic                  fill_owed,
@@ -158,9 +157,11 @@ module vfu_credit
   assign record_books = data_next & walk_last;
   assign walk_components = {1'b0, ft_components[walk_fetch*2 +: 2]} + 3'd1;
 
-  // A request still waiting at the L1 request port gets no credit yet. While
-  // no new record is presented, the waiting request is the newest record.
-  assign request_waiting = l1req_valid & !l1req_ready & !rec_valid;
+  // A request still at the L1 request port gets no credit yet. While no new
+  // record is presented, the request at the port is the newest record. The
+  // check does not wait for l1req_ready, which arrives late in the cycle, so
+  // a request taken at this edge is credited from the next cycle.
+  assign request_waiting = l1req_valid & !rec_valid;
   assign record_newest = fill_next ? (walk_pointer == issue_pointer) : ((walk_pointer + 8'd1 == issue_pointer) & !(walk_fill & (walk_fill_mark == issue_pointer)));
 
   // The actual figures lag by a cycle after a fetch that books several at

@@ -24,6 +24,9 @@ module vfu_fetch_table
   logic [FETCHES-1:0]    busy_next;
   logic [FETCH_BITS-1:0] pointer;
   logic [FETCH_BITS-1:0] pointer_next;
+  logic [FETCH_BITS-1:0] pointer_after;
+  logic                  full_stay;
+  logic                  full_move;
 
   // Mark entries taken at dispatch and freed at retire
   always_comb begin
@@ -38,7 +41,7 @@ module vfu_fetch_table
     end
   end
 
-  assign pointer_next = allocate ? pointer + 1'b1 : pointer;
+  assign pointer_next = allocate ? pointer_after : pointer;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -53,7 +56,12 @@ module vfu_fetch_table
   // Entries are taken in order, so the table is full when the next one is busy
   assign allocate_fetch = pointer;
   assign full = busy[pointer];
-  assign full_next = busy_next[pointer_next];
+  // Prepare the next full flag for both pointer values, so that the allocate
+  // from the front end only selects between them
+  assign pointer_after = pointer + 1'b1;
+  assign full_stay = busy[pointer] & ~(retire_valid & (retire_fetch == pointer));
+  assign full_move = busy[pointer_after] & ~(retire_valid & (retire_fetch == pointer_after));
+  assign full_next = allocate ? full_move : full_stay;
 
   // Store destination and component count, one clock gate for each entry
   for (genvar entry = 0; entry < FETCHES; entry++) begin : g_entry

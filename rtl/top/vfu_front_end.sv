@@ -41,7 +41,7 @@ module vfu_front_end
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] LOOKUP = 2'd1;
   localparam logic [1:0] FILL = 2'd2;
-  localparam logic [1:0] SETTLE = 2'd3;
+  localparam logic [1:0] READ = 2'd3;
 
   logic [1:0]              state;
   logic [1:0]              state_next;
@@ -61,6 +61,11 @@ module vfu_front_end
   logic [DESCRIPTORS-1:0][1:0] tag_components;
 
   logic [6:0]              entry;
+  logic                    read_valid;
+  logic [2:0]              read_high;
+  logic [1:0]              read_components;
+  logic [8:0]              read_line_low;
+  logic [ADDR_BITS-1:14]   read_base_high;
   logic                    hit;
   logic                    room;
   logic                    dispatch;
@@ -93,9 +98,20 @@ module vfu_front_end
     op_lane_index <= op_index;
   end
 
-  // Look the descriptor up in the tag array
+  // Read the tag array entry a cycle ahead of the hit check
   assign entry = op_descriptor[6:0];
-  assign hit = tag_valid[entry] & (tag_high[entry] == op_descriptor[9:7]);
+
+  always_ff @(posedge clk) begin
+    if (state == READ) begin
+      read_valid <= tag_valid[entry];
+      read_high <= tag_high[entry];
+      read_components <= tag_components[entry];
+      read_line_low <= {1'b0, table_base[13:6]} + {1'b0, op_descriptor[9:2]};
+      read_base_high <= table_base[ADDR_BITS-1:14];
+    end
+  end
+
+  assign hit = read_valid & (read_high == op_descriptor[9:7]);
 
   // A set released in this cycle can be reserved again at once
   assign room = ~table_full & ((sets_reserved != 2'd2) | set_release);
@@ -111,7 +127,7 @@ module vfu_front_end
     case (state)
       IDLE: begin
         if (capture) begin
-          state_next = LOOKUP;
+          state_next = READ;
         end
       end
       LOOKUP: begin
@@ -123,9 +139,10 @@ module vfu_front_end
       end
       FILL: begin
         if (fill_done) begin
-          state_next = SETTLE;
+          state_next = READ;
         end
       end
+      // The tag entry is read in this state, after a capture or a fill
       default: begin
         state_next = LOOKUP;
       end
@@ -160,7 +177,8 @@ module vfu_front_end
     end
   end
 
-  // Hold the fill line until the fill has returned
+  // Hold the fill line until the fill has returned. Its low byte and carry
+  // are added in the read cycle, which leaves only the increment here.
   vfu_clock_gate u_fill_line_gate (
     .clk         (clk),
     .enable      (miss | core_reset),
@@ -169,7 +187,7 @@ module vfu_front_end
   );
 
   always_ff @(posedge fill_line_clk) begin
-    fill_request_line <= table_base + LINE_BITS'(op_descriptor[9:2]);
+    fill_request_line <= {read_base_high + (LINE_BITS-8)'(read_line_low[8]), read_line_low[7:0]};
   end
 
   assign fill_request_entry = entry;
@@ -211,7 +229,7 @@ module vfu_front_end
 
   assign allocate = dispatch;
   assign allocate_dest = op_dest;
-  assign allocate_components = tag_components[entry];
+  assign allocate_components = read_components;
 
   assign disp_entry = entry;
   assign disp_offset = op_offset;

@@ -13,6 +13,7 @@ module vfu_l1_request
   input  logic                          push_valid,
   input  logic                          push_zero,
   input  logic [LINE_BITS-1:0]          push_line,
+  input  logic                          push_part,
   input  logic [6:0]                    push_tag,
   input  logic [FETCH_BITS-1:0]         push_fetch,
   input  logic                          push_first,
@@ -39,6 +40,7 @@ module vfu_l1_request
 
   logic [DEPTH-1:0]                     queue_zero;
   logic [DEPTH-1:0][LINE_BITS-1:0]      queue_line;
+  logic [DEPTH-1:0]                     queue_part;
   logic [DEPTH-1:0][6:0]                queue_tag;
   logic [DEPTH-1:0][FETCH_BITS-1:0]     queue_fetch;
   logic [DEPTH-1:0]                     queue_first;
@@ -57,11 +59,20 @@ module vfu_l1_request
   logic                                 pop;
   logic                                 output_clk;
 
-  // Queue of data requests and empty-fetch markers, one clock gate for each entry
+  localparam int CARRY_LEVELS = 6;
+
+  logic [LINE_BITS-1:0]                 head_line;
+  logic [CARRY_LEVELS:0][LINE_BITS-1:0] carry;
+  logic [LINE_BITS-1:0]                 head_next_line;
+
+  // Queue of data requests and empty-fetch markers, one clock gate for each entry.
+  // A part-1 request holds the base line and adds one on the way out, which
+  // keeps the carry chain off the long wire from the coalescer.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic                  entry_clk;
     logic                  entry_zero;
     logic [LINE_BITS-1:0]  entry_line;
+    logic                  entry_part;
     logic [6:0]            entry_tag;
     logic [FETCH_BITS-1:0] entry_fetch;
     logic                  entry_first;
@@ -77,6 +88,7 @@ module vfu_l1_request
     always_ff @(posedge entry_clk) begin
       entry_zero <= push_zero;
       entry_line <= push_line;
+      entry_part <= push_part;
       entry_tag <= push_tag;
       entry_fetch <= push_fetch;
       entry_first <= push_first;
@@ -85,6 +97,7 @@ module vfu_l1_request
 
     assign queue_zero[entry] = entry_zero;
     assign queue_line[entry] = entry_line;
+    assign queue_part[entry] = entry_part;
     assign queue_tag[entry] = entry_tag;
     assign queue_fetch[entry] = entry_fetch;
     assign queue_first[entry] = entry_first;
@@ -132,6 +145,23 @@ module vfu_l1_request
     end
   end
 
+  // Add the part to the head line with a prefix AND over the carries, so
+  // that the increment stays short behind the queue read
+  assign head_line = queue_line[read_pointer];
+  assign carry[0] = {head_line[LINE_BITS-2:0], queue_part[read_pointer]};
+
+  for (genvar level = 0; level < CARRY_LEVELS; level++) begin : g_carry
+    for (genvar bit_index = 0; bit_index < LINE_BITS; bit_index++) begin : g_bit
+      if (bit_index >= (1 << level)) begin : g_join
+        assign carry[level + 1][bit_index] = carry[level][bit_index] & carry[level][bit_index - (1 << level)];
+      end else begin : g_pass
+        assign carry[level + 1][bit_index] = carry[level][bit_index];
+      end
+    end
+  end
+
+  assign head_next_line = head_line ^ carry[CARRY_LEVELS];
+
   // Output register and the record of each request
   vfu_clock_gate u_output_gate (
     .clk         (clk),
@@ -148,7 +178,7 @@ module vfu_l1_request
       rec_first <= 1'b0;
       rec_last <= 1'b0;
     end else begin
-      out_line <= queue_line[read_pointer];
+      out_line <= head_next_line;
       l1req_tag <= {1'b0, queue_tag[read_pointer]};
       rec_fetch <= queue_fetch[read_pointer];
       rec_first <= queue_first[read_pointer];

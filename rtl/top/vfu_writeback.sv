@@ -55,6 +55,13 @@ module vfu_writeback
   logic [1:0]            component;
   logic                  last;
 
+  logic [FETCH_BITS-1:0] book_fetch_after;
+  logic [FETCH_BITS-1:0] book_fetch_beyond;
+  logic [FETCH_BITS-1:0] wb_fetch_after;
+  logic                  known_here;
+  logic                  known_after;
+  logic                  known_beyond;
+  logic [1:0]            book_components;
   logic [FETCH_BITS-1:0] lookahead_following;
   logic                  lookahead_blocked;
   logic                  lookahead_known;
@@ -131,16 +138,25 @@ module vfu_writeback
 
   // Predict the next cycle's booking and issue from the state after the
   // next edge. The merge decided in this cycle arrives late, so it only
-  // selects between values prepared without it.
-  assign lookahead_following = book_fetch_next + 1'b1;
+  // selects between values prepared without it. Likewise the booking of this
+  // cycle only selects between values prepared for both pointer positions.
+  assign book_fetch_after = book_fetch + 1'b1;
+  assign book_fetch_beyond = book_fetch + FETCH_BITS'(2);
+  assign wb_fetch_after = wb_fetch + 1'b1;
+
+  assign known_here = known[book_fetch] | (done_valid & (done_fetch == book_fetch)) | (zero_valid & (zero_fetch == book_fetch));
+  assign known_after = known[book_fetch_after] | (done_valid & (done_fetch == book_fetch_after)) | (zero_valid & (zero_fetch == book_fetch_after));
+  assign known_beyond = known[book_fetch_beyond] | (done_valid & (done_fetch == book_fetch_beyond)) | (zero_valid & (zero_fetch == book_fetch_beyond));
+
+  assign lookahead_following = book_now ? book_fetch_beyond : book_fetch_after;
   assign lookahead_blocked = booked_next == 5'd16;
-  assign lookahead_known = known_next[book_fetch_next] & !lookahead_blocked;
+  assign lookahead_known = (book_now ? known_after : known_here) & !lookahead_blocked;
   assign lookahead_done = done_next_valid & (done_next_fetch == book_fetch_next) & !lookahead_blocked;
   assign lookahead_book = lookahead_known | lookahead_done;
   assign lookahead_busy = busy_next | (booked_next != 5'd0);
   assign lookahead_component = busy_next ? component_after : 2'd0;
-  assign lookahead_last = lookahead_component == ft_components[wb_fetch_next*2 +: 2];
-  assign lookahead_behind = known_next[lookahead_following] | (done_next_valid & (done_next_fetch == lookahead_following));
+  assign lookahead_last = lookahead_component == ((issue & last) ? ft_components[wb_fetch_after*2 +: 2] : ft_components[wb_fetch*2 +: 2]);
+  assign lookahead_behind = (book_now ? known_beyond : known_after) | (done_next_valid & (done_next_fetch == lookahead_following));
 
   // Predict the pointer for the staging check
   assign release_moves = lookahead_last & lookahead_issue;
@@ -149,17 +165,23 @@ module vfu_writeback
   // and those still to issue before each staging buffer is free. A booking
   // always comes with an issue, so it adds the count field (C - 1).
   assign lookahead_issue = lookahead_busy | lookahead_book;
-  assign booked_left = port_left + {5'b0, ft_components[book_fetch_next*2 +: 2]};
+  assign book_components = book_now ? ft_components[book_fetch_after*2 +: 2] : ft_components[book_fetch*2 +: 2];
+  assign booked_left = port_left + {5'b0, book_components};
   assign unbooked_left = port_left - {6'b0, lookahead_busy};
   assign lookahead_left = lookahead_book ? booked_left : unbooked_left;
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_buffer
     logic [6:0] left;
-    logic [6:0] drained;
+    logic [6:0] drained_busy;
+    logic [6:0] drained_idle;
+    logic [6:0] booked_buffer;
 
+    // Prepare the figure for a booking and for none, then pick one
     assign left = buffer_left[7*parity +: 7];
-    assign drained = left - {6'b0, lookahead_issue & (left != 7'd0)};
-    assign lookahead_buffer[parity] = (lookahead_book & (book_fetch_next[0] == 1'(parity))) ? lookahead_left : drained;
+    assign drained_busy = left - {6'b0, left != 7'd0};
+    assign drained_idle = left - {6'b0, lookahead_busy & (left != 7'd0)};
+    assign booked_buffer = (book_fetch_next[0] == 1'(parity)) ? booked_left : drained_busy;
+    assign lookahead_buffer[parity] = lookahead_book ? booked_buffer : drained_idle;
   end
 
   always_ff @(posedge clk) begin

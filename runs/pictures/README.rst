@@ -1,0 +1,11 @@
+Placement pictures
+==================
+
+``vfu_slice_place.png`` and ``geyser_vfu_place.png`` show each level after
+detailed placement (runs R3 and R4), with the supply nets hidden. They are
+generated files. The detailed placement stage (``flow/scripts/detail.tcl``)
+saves the full picture as ``build/<level>/reports/<level>.place.png``, and
+ImageMagick scaled it down for this folder::
+
+    convert build/vfu_slice/reports/vfu_slice.place.png -resize 1000x1000 -colors 64 runs/pictures/vfu_slice_place.png
+    convert build/geyser_vfu/reports/geyser_vfu.place.png -resize 500x1000 -colors 64 runs/pictures/geyser_vfu_place.png
