@@ -99,8 +99,20 @@ standard-cell area without macros.
      - not run
      -
      - `R7 <R7_top_region_and_slvt.rst>`_
+   * - R8
+     - top
+     - fc8d4a6
+     - detailed placement
+     - -778.9
+     - -159.5
+     - not run
+     - not run
+     - not run
+     - 5,500 at synthesis
+     - `R8 <R8_top_placement_rtl_rework.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
 checkout of commit 9bfdeac (which holds the same RTL) with the same figures.
-R5 to R7 were made on the RTL under review and were not repeated.
+R5 to R7 were made on the RTL under review and were not repeated. R8 ran
+on a clean checkout of its commit with six threads, the others with four.

@@ -11,25 +11,27 @@ file. It is built in ASAP7 at 1.0 GHz as two levels: the lane-quad slice
 
 The design is **not signed off**. Both levels are synthesized and placed; no
 level has a clock tree, routing or GDS yet, and the top misses its placed
-timing target.
+timing target by 779 ps.
 
 ## Targets and results
 
-Figures come from commit `9bfdeac`: `make ci` and `make top-place` on a
-clean checkout of it, which reproduced the run records' figures exactly. The
-runs are described in [runs/](runs/README.rst).
+The slice's figures and the top's synthesis and placement figures in rows
+marked R4 come from commit `9bfdeac` (`make ci` and `make top-place` on a
+clean checkout, which reproduced the run records exactly); the top's placed
+timing comes from commit `fc8d4a6` (run R8), whose RTL is the one in this
+tree. The runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +47.1 ps at placement; top: WNS -790.4 ps at placement | R3, R4 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +47.1 ps at placement; top: WNS -778.9 ps, TNS -159.5 ns at placement | R3, R8 |
 | return latency, last beat to first writeback | 11 cycles at most | 8 cycles (`FIGURE return_latency`) | bench `test=workload` |
 | coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4 | 8 cycles (`FIGURE vec4_cycles`), also at an L1 latency of 100 | bench `test=workload`, `test=long_latency` |
 | merge width M | 2 to 4 | 4 | R1 |
 | slice instances (estimate 25,000) | 50,000 planned size | 32,130 after synthesis, 36,645 placed | R1, R3 |
-| top's own instances (estimate 14,000) | 28,000 planned size | 38,310 after synthesis, 62,023 placed (11,389 of them taps) | R2, R4 |
+| top's own instances (estimate 14,000) | 28,000 planned size | 39,753 after synthesis, 62,045 placed (11,389 of them taps) | R8 |
 | slice utilization | 48% at RTL freeze | 49.4% placed | R3 |
 | channels between slices | 12 um at most | 11.88 um | R4 |
-| SLVT share | 28% of instances at most | slice 0.8%, top 6.2% | R3, R4 |
+| SLVT share | 28% of instances at most | slice 0.8%, top 5.5% | R3, R8 |
 | static IR drop | 3% per rail | not analysed yet | |
 | pre-route RC against extraction | 90% of nets within 10% | not run yet | |
 | global route to extracted WNS | within 30 ps | not run yet | |
@@ -48,9 +50,12 @@ Closed:
   chains stitched at placement and a floorplan check in `tests/floorplan/`.
 
 Open (each stands in `signoff/pending`):
-- The top misses placed timing by 790 ps: the coalescer's pick-compare-clear
-  loop, the front end's descriptor lookup and several return-side paths need
-  shallower logic.
+- The top misses placed timing by 779 ps (R8): the coalescer's
+  pick-compare-clear loop needs fewer levels, and a compact place at
+  mid-height within the 12 um channels; a few return-side paths are still
+  about 200 ps short.
+- The merge width stays at 4 although M = 2 would bring the slice nearer
+  its estimated 25,000 instances (R1); M = 2 is not built.
 - Clock trees, routing, GDS, slice views from a routed slice, IR drop, and
   the sign-off runs of every check that needs a layout.
 - Coverage is not yet held in CI.
