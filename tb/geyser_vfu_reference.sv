@@ -71,29 +71,26 @@ package geyser_vfu_reference;
     return line[8*address[5:0] +: 8];
   endfunction
 
-  function automatic void write_byte(logic [47:0] address, logic [7:0] value);
+  // A descriptor is 16 bytes on a 16-byte boundary, since the table base is line aligned, so it
+  // lies in one line. Each is read and written as a whole, which keeps the compiled bench small.
+  function automatic void write_descriptor(logic [47:0] table_base, int index, descriptor_t descriptor);
+    logic [47:0] address;
     logic [511:0] line;
+    address = table_base + 48'(16 * index);
+    if (address[3:0] != 0) begin
+      fail($sformatf("descriptor %0d at %h is not on a 16-byte boundary", index, address));
+    end
     line = read_line(address[47:6]);
-    line[8*address[5:0] +: 8] = value;
+    line[128*address[5:4] +: 128] = descriptor;
     written_lines[address[47:6]] = line;
   endfunction
 
-  function automatic void write_descriptor(logic [47:0] table_base, int index, descriptor_t descriptor);
-    logic [47:0] address;
-    address = table_base + 48'(16 * index);
-    for (int i = 0; i < 16; i++) begin
-      write_byte(address + 48'(i), descriptor[8*i +: 8]);
-    end
-  endfunction
-
   function automatic descriptor_t read_descriptor(logic [47:0] table_base, int index);
-    descriptor_t descriptor;
     logic [47:0] address;
+    logic [511:0] line;
     address = table_base + 48'(16 * index);
-    for (int i = 0; i < 16; i++) begin
-      descriptor[8*i +: 8] = read_byte(address + 48'(i));
-    end
-    return descriptor;
+    line = read_line(address[47:6]);
+    return line[128*address[5:4] +: 128];
   endfunction
 
   // Round a double to single precision, nearest even. Callers pass zero or

@@ -61,6 +61,7 @@ module geyser_vfu_tb;
   logic          l1_hold_all;
   logic          l1_late_enable;
   logic [7:0]    l1_late_tag;
+  logic          l1_stray_fill;
   logic [1:0]    l1_beat_kind;
   int            l1_credits_held;
   int            l1_owed_count;
@@ -122,6 +123,7 @@ module geyser_vfu_tb;
     .hold_all          (l1_hold_all),
     .late_enable       (l1_late_enable),
     .late_tag          (l1_late_tag),
+    .stray_fill        (l1_stray_fill),
     .beat_kind         (l1_beat_kind),
     .credits_held      (l1_credits_held),
     .owed_count        (l1_owed_count),
@@ -1055,6 +1057,12 @@ module geyser_vfu_tb;
       end
     join
     wait_idle(6000);
+    if (hold) begin
+      credit_trains(1'b1);
+    end else begin
+      carry_sweep();
+      negation_sweep();
+    end
     $display("random: %0d fetches checked, return latency up to %0d", fetches_completed, return_latency_max);
     for (int size = 0; size < 4; size++) begin
       $display("random: component size code %0d, fetches by type code 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", size,
@@ -1062,6 +1070,64 @@ module geyser_vfu_tb;
                covered_format[size][4], covered_format[size][5], covered_format[size][6], covered_format[size][7]);
     end
     check_status_and_clear(0);
+  endtask
+
+  // Elements of four bytes that straddle the line boundary at 2**k for every k from 6 to 48, so
+  // that the next-line increment of part 1 carries through each bit of the line address. Bases
+  // are 2 below 2**48 and 2**47, and indices are powers of two.
+  task automatic carry_sweep();
+    logic [1023:0] indices;
+    longint checked_before;
+    checked_before = fetches_completed;
+    push_invalidate();
+    for (int sweep = 0; sweep < 3; sweep++) begin
+      write_descriptor(table_base_model, 46 + sweep,
+                       make_descriptor((sweep == 2) ? 48'h7FFF_FFFF_FFFE : 48'hFFFF_FFFF_FFFE, 32'hFFFF_FFFF,
+                                       (sweep == 0) ? 16'd32768 : (sweep == 1) ? 16'd64 : 16'd0, 1, 2, 2));
+      for (int lane = 0; lane < 32; lane++) begin
+        indices[32*lane +: 32] = (sweep == 0) ? 32'd1 << lane : (sweep == 1 && lane > 0) ? 32'd1 << (lane - 1) : 32'd0;
+      end
+      push_operation(make_fetch(46 + sweep, 32'hFFFF_FFFF, 8'(sweep), 12'd0), indices);
+    end
+    wait_idle(4000);
+    $display("random: carry sweep, %0d fetches of straddling elements at 2**k - 2", fetches_completed - checked_before);
+  endtask
+
+  // Signed and snorm codes with long runs of trailing zeros, so that the negation in each lane's
+  // converter carries through every bit. Records 10 bytes apart start on either half of a dword.
+  task automatic negation_sweep();
+    logic [47:0] base;
+    logic [511:0] line;
+    logic [15:0] code;
+    logic [1023:0] indices;
+    longint checked_before;
+    checked_before = fetches_completed;
+    base = 48'h0000_2000_0000;
+    for (int line_index = 0; line_index < 40; line_index++) begin
+      for (int half = 0; half < 32; half++) begin
+        code = 16'($urandom()) << $urandom_range(15);
+        code[15] = $urandom_range(3) != 0;
+        line[16*half +: 16] = code;
+      end
+      written_lines[base[47:6] + 42'(line_index)] = line;
+    end
+    push_invalidate();
+    for (int format = 0; format < 6; format++) begin
+      write_descriptor(table_base_model, 40 + format,
+                       make_descriptor(base, 32'd256, 16'd10, (format < 2) ? 1 : (format < 4) ? 0 : 3,
+                                       (format % 2 == 0) ? 3 : 1, 4));
+    end
+    for (int round = 0; round < 8; round++) begin
+      for (int format = 0; format < 6; format++) begin
+        for (int lane = 0; lane < 32; lane++) begin
+          indices[32*lane +: 32] = 32'($urandom_range(255));
+        end
+        wait_queue_below(4);
+        push_operation(make_fetch(40 + format, 32'hFFFF_FFFF, 8'($urandom()), 12'd0), indices);
+      end
+    end
+    wait_idle(4000);
+    $display("random: negation sweep, %0d fetches of signed and snorm codes", fetches_completed - checked_before);
   endtask
 
   // Streams that the credit limit holds back, zero-request fetches and a divergent scalar fetch
@@ -1123,6 +1189,8 @@ module geyser_vfu_tb;
              cycles_per_fetch(first_id + 20, first_id + 70) * 2.0, return_latency_max, longest_beat_train);
 
     run_scenarios();
+    credit_trains(1'b0);
+    fill_fetch_table();
 
     // Record-count-0 and empty-mask fetches between vec4 fetches
     set_l1(4, 12, 90, 1'b0);
@@ -1240,9 +1308,186 @@ module geyser_vfu_tb;
     if (l1_owed_count != 129) begin
       fail($sformatf("cycle %0d: the L1 owes %0d beats, expected 128 data beats and a fill", cycle, l1_owed_count));
     end
+
+    // With +stray_at_cap, a stray fill beat uses up one of the 128 credits, and only that one
+    // may be given back
+    if ($test$plusargs("stray_at_cap")) begin
+      start = l1_strays;
+      l1_stray_fill = 1'b1;
+      wait (l1_strays != start);
+      l1_stray_fill = 1'b0;
+      wait_cycles(40);
+      $display("scenario S6 with a stray fill beat: the L1 owes %0d beats and holds %0d credits", l1_owed_count,
+               l1_credits_held);
+    end
     l1_hold_all = 1'b0;
     scenario_start("end of scenarios", 1'b0);
+    if ($test$plusargs("stray_at_cap")) begin
+      check_status_and_clear(2'(STATUS_DROPPED));
+    end
     l1_late_enable = 1'b0;
+  endtask
+
+  // Credit trains. The L1 holds every beat until the unit stops granting, then sends the held
+  // beats back to back and each later beat at the first edge its credit allows, which is the
+  // worst train of the credit limit. A shape is components * 10 + beats (no live lane for zero
+  // beats), on descriptors 28 to 30 and 1, whose FP32 records of 16 bytes lie four to a line.
+  int train_record;
+
+  task automatic write_shape_descriptors(logic [47:0] table_base);
+    for (int components = 1; components <= 4; components++) begin
+      write_descriptor(table_base, (components == 4) ? 1 : 27 + components,
+                       make_descriptor((components == 4) ? 48'h0000_0400_0000 : 48'h0000_1800_0000 + 48'(components) * 48'h0010_0000,
+                                       32'h0100_0000, 16'd16, 2, 4, components));
+    end
+  endtask
+
+  task automatic push_shaped_fetch(int shape, logic [7:0] dest);
+    int components;
+    int beats;
+    logic [1023:0] indices;
+    components = shape / 10;
+    beats = shape % 10;
+    for (int lane = 0; lane < 32; lane++) begin
+      indices[32*lane +: 32] = 32'(train_record + 4 * (lane % ((beats == 0) ? 1 : beats)));
+    end
+    train_record = (train_record + 64) % 65536;
+    push_operation(make_fetch((components == 4) ? 1 : 27 + components, (beats == 0) ? 32'd0 : 32'hFFFF_FFFF, dest,
+                              12'd0), indices);
+  endtask
+
+  // Change the L1's hold between edges, so that it acts from the next edge
+  task automatic hold_beats(logic value);
+    #(period_ns * 0.2);
+    l1_hold_all = value;
+  endtask
+
+  // Run a train from each combination of fetch-table entry parity and data tag parity, which pick
+  // the staging buffer and the return-queue bank. Entries are given out in order from 0 after a
+  // reset, and no reset comes between.
+  task automatic credit_train_everywhere(string condition, int shapes [$], int gap_after, int gap_cycles);
+    string text;
+    int errors_before;
+    errors_before = errors;
+    for (int context_index = 0; context_index < 4; context_index++) begin
+      // Set the tag parity with a one-beat fetch, then the entry parity with an empty one
+      for (int pad = 0; pad < 2; pad++) begin
+        wait_idle(3000);
+        if (pad == 0 ? next_data_tag[0] != 1'(context_index / 2) : next_fetch_id % 2 != context_index % 2) begin
+          push_shaped_fetch(11 - pad, 8'd0);
+        end
+      end
+      credit_train(shapes, gap_after, gap_cycles);
+    end
+    text = "";
+    foreach (shapes[i]) begin
+      text = {text, $sformatf(" %0d", shapes[i])};
+    end
+    if (gap_after >= 0) begin
+      text = {text, $sformatf(", pause of %0d after %0d beats", gap_cycles, gap_after)};
+    end
+    $display("credit train on the %0s test, shapes%0s: %0s, return latency up to %0d", condition, text,
+             (errors == errors_before) ? "passed" : "failed", return_latency_max);
+  endtask
+
+  // Trains in which one test of the credit rule alone keeps the bound: the backlog test at its
+  // slack of 3, or the staging-buffer test on a fetch's first beat. Each fails with that test
+  // removed, and those of the backlog also with a slack of 5. A row holds the test, the pause
+  // (beats before it and its length, no pause if negative) and up to six shapes.
+  localparam int TRAINS = 10;
+  localparam int TRAIN_BACKLOG = 0;
+  localparam int TRAIN_STAGING = 1;
+  localparam int train_table [TRAINS][9] = '{
+    '{TRAIN_BACKLOG, -1, 0, 22, 41, 21, 0, 0, 0},
+    '{TRAIN_BACKLOG, -1, 0, 18, 40, 31, 0, 0, 0},
+    '{TRAIN_STAGING, -1, 0, 31, 10, 38, 21, 0, 0},
+    '{TRAIN_STAGING, -1, 0, 10, 33, 21, 48, 21, 0},
+    '{TRAIN_STAGING, 1, 1, 31, 21, 11, 31, 40, 31},
+    '{TRAIN_BACKLOG, -1, 0, 32, 42, 31, 0, 0, 0},
+    '{TRAIN_BACKLOG, -1, 0, 21, 41, 21, 0, 0, 0},
+    '{TRAIN_STAGING, -1, 0, 41, 30, 30, 28, 0, 0},
+    '{TRAIN_STAGING, -1, 0, 42, 11, 31, 41, 42, 0},
+    '{TRAIN_STAGING, -1, 0, 38, 11, 48, 11, 31, 0}
+  };
+
+  // The first five rows go to the streams run, the other five to the holding random run
+  task automatic credit_trains(logic second_set);
+    int shapes [$];
+    push_invalidate();
+    write_shape_descriptors(table_base_model);
+    for (int components = 1; components <= 4; components++) begin
+      push_shaped_fetch(10 * components + 1, 8'd0);
+    end
+    wait_idle(3000);
+    for (int row = second_set ? TRAINS / 2 : 0; row < (second_set ? TRAINS : TRAINS / 2); row++) begin
+      shapes.delete();
+      for (int i = 3; i < 9; i++) begin
+        if (train_table[row][i] != 0) begin
+          shapes.push_back(train_table[row][i]);
+        end
+      end
+      credit_train_everywhere((train_table[row][0] == TRAIN_BACKLOG) ? "backlog" : "staging", shapes,
+                              train_table[row][1], train_table[row][2]);
+    end
+  endtask
+
+  // Sixteen fetches fill the fetch table while the L1 holds every beat, so a seventeenth must
+  // wait at the operand port until a beat comes back
+  task automatic fill_fetch_table();
+    longint taken_before;
+    wait_idle(3000);
+    set_l1(2, 2, 100, 1'b0);
+    hold_beats(1'b1);
+    taken_before = instructions_taken;
+    for (int i = 0; i < 17; i++) begin
+      push_shaped_fetch(41, 8'(4 * i));
+    end
+    wait_cycles(300);
+    $display("streams: %0d fetches taken while the L1 holds every beat", instructions_taken - taken_before);
+    if (instructions_taken - taken_before != 16) begin
+      fail($sformatf("cycle %0d: %0d fetches taken while the L1 holds every beat, expected the 16 of a full fetch table",
+                     cycle, instructions_taken - taken_before));
+    end
+    hold_beats(1'b0);
+    wait_idle(3000);
+  endtask
+
+  // The L1 pauses for gap_cycles once gap_after beats of the train have gone; no pause if negative
+  task automatic credit_train(int shapes [$], int gap_after, int gap_cycles);
+    longint quiet_start;
+    longint granted;
+    longint sent;
+    longint start;
+    wait_idle(3000);
+    set_l1(2, 2, 100, 1'b0);
+    hold_beats(1'b1);
+    foreach (shapes[i]) begin
+      push_shaped_fetch(shapes[i], 8'(16 * i));
+    end
+
+    // Hold until every request has gone out and no credit has come for 12 cycles
+    granted = l1_credits_granted;
+    quiet_start = cycle;
+    while (operation_queue.size() != 0 || data_requests.size() != 0 || cycle < quiet_start + 12) begin
+      @(posedge clk);
+      if (l1_credits_granted != granted) begin
+        granted = l1_credits_granted;
+        quiet_start = cycle;
+      end
+    end
+    hold_beats(1'b0);
+
+    if (gap_after >= 0) begin
+      sent = l1_beats_sent;
+      start = cycle;
+      while (l1_beats_sent < sent + longint'(gap_after) && cycle < start + 200) begin
+        @(posedge clk);
+      end
+      hold_beats(1'b1);
+      repeat (gap_cycles) @(posedge clk);
+      hold_beats(1'b0);
+    end
+    wait_idle(3000);
   endtask
 
   // Reordered, stray and duplicated beats
@@ -1420,7 +1665,32 @@ module geyser_vfu_tb;
     push_operation(make_fetch(10, 32'hFFFF_FFFF, 8'd32, 12'd0), consecutive_indices(32'd0, 1));
     push_operation(make_fetch(11, 32'hFFFF_FFFF, 8'd36, 12'd0), consecutive_indices(32'd0, 1));
     wait_idle(3000);
+
+    tag_sweep();
     check_status_and_clear(0);
+  endtask
+
+  // Every tag-array entry under two descriptor indices whose tags are complements, so that each
+  // tag bit is stored and compared at both values, and then again after an invalidate. The
+  // fetches have no active lane, so only their fills reach the L1.
+  task automatic tag_sweep();
+    int tag;
+    longint misses_before;
+    set_l1(2, 2, 100, 1'b0);
+    misses_before = covered_misses;
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int entry = 0; entry < 128; entry++) begin
+        tag = (pass == 0) ? entry % 8 : 7 - entry % 8;
+        wait_queue_below(4);
+        push_operation(make_fetch(128 * tag + entry, 32'd0, 8'(entry), 12'd0), consecutive_indices(32'(entry), 1));
+      end
+      if (pass == 1) begin
+        push_invalidate();
+      end
+    end
+    wait_idle(4000);
+    $display("tag sweep: %0d descriptor fills over 128 entries, each tag bit at both values, and after an invalidate",
+             covered_misses - misses_before);
   endtask
 
   // Fetches on descriptors that stay cached, so that fills and the table base play no part
@@ -1681,6 +1951,35 @@ module geyser_vfu_tb;
     $display("reset sweep: ring reset at %0d offsets, write landed %0d times and not at all %0d times",
              transfer_ring_cycles + 1, outcome_landed, outcome_cleared);
 
+    // Ring reset 0.5 to 3.5 ns after the edge at which the unit samples a write's last byte. The
+    // ring side can't raise its request before the next ring edge, and the core, which learns of
+    // the reset through its two-flop synchroniser, must have ignored it by then.
+    for (int step = 0; step < 4; step++) begin
+      logic [31:0] old_value;
+      real delay_ns;
+      old_value = register_model(REGISTER_TABLE_BASE_LO);
+      value = {old_value[31:6] ^ 26'($urandom_range(32'h3FF_FFFF, 1)), 6'd0};
+      delay_ns = 0.5 + real'(step);
+      fork
+        u_ring.access(2'd1, 6'(REGISTER_TABLE_BASE_LO), 8'd0, value, reply, replied);
+        begin
+          wait (u_ring.access_sent_edge != 0 && u_ring.ring_edge == u_ring.access_sent_edge);
+          #(delay_ns);
+          ring_rst_n = 1'b0;
+          repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+          #(random_ring_offset());
+          ring_rst_n = 1'b1;
+        end
+      join
+      ring_read_once_more(REGISTER_TABLE_BASE_LO, seen);
+      if (seen != old_value) begin
+        fail($sformatf("cycle %0d: TABLE_BASE_LO reads %h after a ring reset %.1f ns after the last byte of a write of %h, expected %h",
+                       cycle, seen, delay_ns, value, old_value));
+      end
+      table_base_model[31:6] = seen[31:6];
+    end
+    $display("reset sweep: ring reset 0.5 to 3.5 ns after the last byte of a write, at 4 offsets");
+
     // Traffic still runs afterwards
     build_pool(6, table_base_model, 1'b1);
     ring_write(REGISTER_CONTROL, 32'd1);
@@ -1750,6 +2049,7 @@ module geyser_vfu_tb;
     l1_hold_all = 1'b0;
     l1_late_enable = 1'b0;
     l1_late_tag = 0;
+    l1_stray_fill = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";

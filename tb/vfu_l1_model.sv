@@ -24,6 +24,7 @@ module vfu_l1_model (
   input  logic         hold_all,
   input  logic         late_enable,
   input  logic [7:0]   late_tag,
+  input  logic         stray_fill,
 
   output logic [1:0]   beat_kind,
   output int           credits_held,
@@ -65,6 +66,7 @@ module vfu_l1_model (
   int quiet_cycles;
   logic late_done;
   logic [7:0] late_done_tag;
+  logic stray_fill_sent;
 
   initial begin
     owed.delete();
@@ -83,6 +85,7 @@ module vfu_l1_model (
     quiet_cycles = 0;
     late_done = 1'b0;
     late_done_tag = 0;
+    stray_fill_sent = 1'b0;
     l1req_ready = 1'b0;
     l1rsp_tag = 0;
     l1rsp_data = '0;
@@ -192,7 +195,18 @@ module vfu_l1_model (
       if (late_done_tag != late_tag) begin
         late_done = 1'b0;
       end
-      if (late_enable && !late_done && credits_held > 0 && !holding && !hold_all && owed.size() > 0
+      if (!stray_fill) begin
+        stray_fill_sent = 1'b0;
+      end
+      // One stray fill beat for entry 127 on request, even while beats are held
+      if (stray_fill && !stray_fill_sent && credits_held > 0) begin
+        send = 1'b1;
+        kind_pending = KIND_STRAY;
+        tag_pending = 8'hFF;
+        address_pending = {16'($urandom()), $urandom() & 32'hFFFF_FFC0};
+        strays = strays + 1;
+        stray_fill_sent = 1'b1;
+      end else if (late_enable && !late_done && credits_held > 0 && !holding && !hold_all && owed.size() > 0
           && owed[0].tag == late_tag && owed[0].ready_edge <= edge_count + 1) begin
         late_done = 1'b1;
         late_done_tag = late_tag;
