@@ -46,7 +46,7 @@
       "+test=long_latency +seed=2",
       "+test=random +seed=3",
       "+test=random_hold +seed=4 +ring_period_ns=5.03",
-      "+test=streams +seed=5",
+      "+test=streams +seed=5 +stray_at_cap",
       "+test=errors +seed=6",
       "+test=ring +seed=7",
       "+test=core_reset +seed=8 +verilator+rand+reset+2",

@@ -129,9 +129,10 @@ module vfu_credit
   assign stray = consumed & !answered;
   assign regrant = deficit != 8'd0;
 
-  // Cap the credits at MAX_CREDITS
+  // Cap the credits at MAX_CREDITS. A stray beat at the cap frees no room,
+  // because its credit is granted again through the deficit.
   assign pledged = {1'b0, owed} + {1'b0, deficit};
-  assign room = (pledged < 9'(MAX_CREDITS)) | (consumed & (pledged == 9'(MAX_CREDITS)));
+  assign room = (pledged < 9'(MAX_CREDITS)) | (consumed & !stray & (pledged == 9'(MAX_CREDITS)));
 
   // Take the predicted figures while a credited beat is owed or has just
   // arrived, and the actual writeback port otherwise. Age them to the new
