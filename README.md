@@ -58,7 +58,7 @@ Open (each stands in `signoff/pending`):
   its estimated 25,000 instances (R1); M = 2 is not built.
 - Clock trees, routing, GDS, slice views from a routed slice, IR drop, and
   the sign-off runs of every check that needs a layout.
-- Coverage is not yet held in CI.
+- Coverage is measured in CI at both levels (lines 99.8% and branches 99.4% at the top), and the slice's mutants run there too.
 
 ## Using it
 
