@@ -92,8 +92,9 @@ the plan and the requirements.
      - With one address set, back-to-back fetches either stall the
        coalescer a cycle or lengthen its loop past the period.
      - serious
-     - Two address sets, the older drained first, with no zero-detect in
-       the loop.
+     - Two address sets, the older drained first. The loop holds only the
+       pick of the lowest run head and its clear, and the compare and the
+       clear of the pending parts follow it outside the loop.
      - placed timing of the coalescer loop; ``FIGURE vec4_cycles`` in the
        workload
    * - DR-11

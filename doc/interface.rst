@@ -468,6 +468,16 @@ outputs come from registers at its edge.
      - out
      - north
      - line address (address bits 47:6) of lane *l* in bits 42l+41 to 42l
+   * - ``addr_same[2:0]``
+     - out
+     - north
+     - bit *l* - 1: lane *l*'s line equals lane *l* - 1's line, a cycle after
+       ``addr_valid``
+   * - ``addr_next[2:0]``
+     - out
+     - north
+     - bit *l* - 1: lane *l*'s line is one above lane *l* - 1's line, a cycle
+       after ``addr_valid``
    * - ``notice_valid``
      - in
      - north

@@ -63,15 +63,51 @@ the fetch ahead of it.
 Coalescing order
 ----------------
 
-Each cycle the coalescer picks the lowest pending pair in the order lane 0
-part 0, lane 0 part 1, lane 1 part 0 and so on, issues a request for that
-line, and clears every pending pair of the same fetch on the same line. A
-coalesced vec4 FP32 fetch (consecutive indices, 16-byte stride, 64-byte
-aligned base) therefore issues 8 requests in 8 cycles. The coalescer holds two
-address sets, so the next fetch loads while the current one drains and
-back-to-back fetches lose no cycle. Data tags are given out in issue order,
-and the per-request notice (tag and the lanes and parts cleared) reaches the
-slices before the beat can.
+The coalescer issues at most one request a cycle. Each request is for the
+line of the lowest pending part in the order lane 0 part 0, lane 0 part 1,
+lane 1 part 0 and so on, and clears every pending part of the same fetch on
+that line. A coalesced vec4 FP32 fetch (consecutive indices, 16-byte stride,
+64-byte aligned base) therefore issues 8 requests in 8 cycles. The coalescer
+holds two address sets, so the next fetch loads while the current one drains
+and back-to-back fetches lose no cycle.
+Data tags are given out in issue order, and the per-request notice (tag and
+the lanes and parts cleared) reaches the slices before the beat can.
+
+To keep its loop short, the coalescer picks from the run heads of a set
+rather than from its pending parts. The heads are marked once for each fetch,
+in the cycle after the set loads. A live part is a repeat, and not a head, in
+two cases:
+
+- Part 0 of lane *j* is a repeat when lane *j* - 1 is live and lane *j*'s
+  line equals lane *j* - 1's part-0 line, or lane *j* - 1 straddles and lane
+  *j*'s line equals its part-1 line.
+- Part 1 of lane *j* is a repeat when lane *j* - 1 straddles too and the two
+  lanes' part-0 lines are equal.
+
+Each slice compares its lanes 1 to 3 with the lane below (``addr_same`` and
+``addr_next``), and the coalescer compares the seven lane pairs at the slice
+boundaries. A part is marked a repeat only on an exact compare, because a
+repeat is never picked and waits for the request of its head to clear it.
+
+Each cycle the coalescer picks the lowest head of the older set that still
+has one, and otherwise of the younger, clears that head, and selects its
+line. In the next cycle it compares the line with both parts of every lane
+of the set and issues the request. In the cycle after that, the request goes
+to the request queue and the notice to the slices, and the pending parts and
+heads on its line are cleared. Because heads are picked lowest
+first and the lowest part on every line is a head, the requests come in the
+order given above and each clears the same parts.
+
+A head can share its line with a lower head that is not its neighbour, for
+example when a masked lane lies between two lanes on one line. If the lower
+head's request clears it first, it is never picked. If it is picked in one of
+the two cycles after the lower head, its own part is no longer pending when
+it reaches the compare, so the pick is dropped and that cycle issues no
+request.
+
+A zero-request fetch takes one pick for its turn. The coalescer stops picking
+a cycle ahead of a full request queue or of the last free tag, and counts the
+picks still in its pipeline when it decides.
 
 Conversion
 ----------

@@ -42,7 +42,7 @@ set_input_delay {*}$outside -max $top_share $dispatch_inputs
 set_input_delay {*}$outside -min 0 $dispatch_inputs
 
 # Lane addresses, north edge
-set address_outputs [get_ports {addr_valid addr_live[*] addr_straddle[*] addr_line[*]}]
+set address_outputs [get_ports {addr_valid addr_live[*] addr_straddle[*] addr_line[*] addr_same[*] addr_next[*]}]
 set_output_delay {*}$outside -max $top_share $address_outputs
 set_output_delay {*}$outside -min 0 $address_outputs
 

@@ -6,6 +6,14 @@ load_stage 3_repair
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring
+estimate_parasitics -placement
+report_timing_summary legalised
+
+# Repair setup again on the legal placement, since legalisation moves the cells that the repair
+# stage sized and buffered on the global placement, then legalise what the repair added
+repair_timing -setup -setup_margin $margin(place) -repair_tns 100
+detailed_placement
+optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -42,7 +42,7 @@ set plan(pins) {
   {writeback west  M4  1.60 31.00 {wbout_data wbout_mask}}
   {control   west  M4 31.30 35.00 {rst_n scan_en scan_in scan_out wbcmd_valid wbcmd_fetch wbcmd_component}}
   {dispatch  west  M4 35.30 67.60 {disp_valid disp_fetch disp_entry disp_offset disp_active disp_index}}
-  {address   north M5 20.00 105.00 {addr_valid addr_live addr_straddle addr_line}}
+  {address   north M5 20.00 105.00 {addr_valid addr_live addr_straddle addr_line addr_same addr_next}}
   {notice    north M5 107.00 125.00 {notice_valid notice_fetch notice_tag notice_parts}}
   {clock     north M5 144.00 148.00 {clk}}
 }

@@ -19,6 +19,8 @@ module vfu_slice
   output logic [3:0]   addr_live,
   output logic [3:0]   addr_straddle,
   output logic [167:0] addr_line,
+  output logic [2:0]   addr_same,
+  output logic [2:0]   addr_next,
   input  logic         notice_valid,
   input  logic [3:0]   notice_fetch,
   input  logic [6:0]   notice_tag,
@@ -297,6 +299,30 @@ module vfu_slice
       addr_straddle <= lane_straddle & lane_live;
     end
     addr_line <= lane_line;
+  end
+
+  // Compare lanes 1 to 3 with the lane below, a cycle after the lines.
+  // The line above the lower lane is found by a carry-free check, in which
+  // the carry into each bit follows from the bit below.
+  for (genvar l = 1; l < SLICE_LANES; l++) begin : g_neighbour
+    logic [41:0] lower_line;
+    logic [41:0] upper_line;
+    logic [41:0] equal_bits;
+    logic [41:0] step_bits;
+
+    assign lower_line = addr_line[42*(l-1) +: 42];
+    assign upper_line = addr_line[42*l +: 42];
+    assign equal_bits = ~(upper_line ^ lower_line);
+    assign step_bits[0] = ~equal_bits[0];
+
+    for (genvar b = 1; b < 42; b++) begin : g_step
+      assign step_bits[b] = equal_bits[b] ^ (~equal_bits[b-1] & lower_line[b-1]);
+    end
+
+    always_ff @(posedge clk) begin
+      addr_same[l-1] <= &equal_bits;
+      addr_next[l-1] <= &step_bits;
+    end
   end
 
   // Per-fetch state

@@ -72,6 +72,8 @@ module geyser_vfu
   logic [LANES-1:0]              addr_live;
   logic [LANES-1:0]              addr_straddle;
   logic [LANES*LINE_BITS-1:0]    addr_line;
+  logic [SLICES*3-1:0]           slice_addr_same;
+  logic [SLICES*3-1:0]           slice_addr_next;
   logic                          set_release;
   logic                          notice_valid;
   logic [FETCH_BITS-1:0]         notice_fetch;
@@ -231,6 +233,8 @@ module geyser_vfu
     .addr_live     (addr_live),
     .addr_straddle (addr_straddle),
     .addr_line     (addr_line),
+    .addr_same     (slice_addr_same),
+    .addr_next     (slice_addr_next),
     .slot_free     (slot_free),
     .queue_count   (queue_count),
     .set_release   (set_release),
@@ -461,6 +465,8 @@ module geyser_vfu
     .addr_live       (addr_live[3:0]),
     .addr_straddle   (addr_straddle[3:0]),
     .addr_line       (addr_line[167:0]),
+    .addr_same       (slice_addr_same[2:0]),
+    .addr_next       (slice_addr_next[2:0]),
     .notice_valid    (notice_valid),
     .notice_fetch    (notice_fetch),
     .notice_tag      (notice_tag),
@@ -496,6 +502,8 @@ module geyser_vfu
     .addr_live       (addr_live[7:4]),
     .addr_straddle   (addr_straddle[7:4]),
     .addr_line       (addr_line[335:168]),
+    .addr_same       (slice_addr_same[5:3]),
+    .addr_next       (slice_addr_next[5:3]),
     .notice_valid    (notice_valid),
     .notice_fetch    (notice_fetch),
     .notice_tag      (notice_tag),
@@ -531,6 +539,8 @@ module geyser_vfu
     .addr_live       (addr_live[11:8]),
     .addr_straddle   (addr_straddle[11:8]),
     .addr_line       (addr_line[503:336]),
+    .addr_same       (slice_addr_same[8:6]),
+    .addr_next       (slice_addr_next[8:6]),
     .notice_valid    (notice_valid),
     .notice_fetch    (notice_fetch),
     .notice_tag      (notice_tag),
@@ -566,6 +576,8 @@ module geyser_vfu
     .addr_live       (addr_live[15:12]),
     .addr_straddle   (addr_straddle[15:12]),
     .addr_line       (addr_line[671:504]),
+    .addr_same       (slice_addr_same[11:9]),
+    .addr_next       (slice_addr_next[11:9]),
     .notice_valid    (notice_valid),
     .notice_fetch    (notice_fetch),
     .notice_tag      (notice_tag),
@@ -601,6 +613,8 @@ module geyser_vfu
     .addr_live       (addr_live[19:16]),
     .addr_straddle   (addr_straddle[19:16]),
     .addr_line       (addr_line[839:672]),
+    .addr_same       (slice_addr_same[14:12]),
+    .addr_next       (slice_addr_next[14:12]),
     .notice_valid    (notice_valid),
     .notice_fetch    (notice_fetch),
     .notice_tag      (notice_tag),
@@ -636,6 +650,8 @@ module geyser_vfu
     .addr_live       (addr_live[23:20]),
     .addr_straddle   (addr_straddle[23:20]),
     .addr_line       (addr_line[1007:840]),
+    .addr_same       (slice_addr_same[17:15]),
+    .addr_next       (slice_addr_next[17:15]),
     .notice_valid    (notice_valid),
     .notice_fetch    (notice_fetch),
     .notice_tag      (notice_tag),
@@ -671,6 +687,8 @@ module geyser_vfu
     .addr_live       (addr_live[27:24]),
     .addr_straddle   (addr_straddle[27:24]),
     .addr_line       (addr_line[1175:1008]),
+    .addr_same       (slice_addr_same[20:18]),
+    .addr_next       (slice_addr_next[20:18]),
     .notice_valid    (notice_valid),
     .notice_fetch    (notice_fetch),
     .notice_tag      (notice_tag),
@@ -706,6 +724,8 @@ module geyser_vfu
     .addr_live       (addr_live[31:28]),
     .addr_straddle   (addr_straddle[31:28]),
     .addr_line       (addr_line[1343:1176]),
+    .addr_same       (slice_addr_same[23:21]),
+    .addr_next       (slice_addr_next[23:21]),
     .notice_valid    (notice_valid),
     .notice_fetch    (notice_fetch),
     .notice_tag      (notice_tag),
