@@ -110,9 +110,21 @@ standard-cell area without macros.
      - not run
      - 5,500 at synthesis
      - `R8 <R8_top_placement_rtl_rework.rst>`_
+   * - R9
+     - both
+     - 73df0ca
+     - detailed placement
+     - top +17.8, slice +47.1
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - top 5,721, slice 11,398 at synthesis
+     - `R9 <R9_both_levels_run_heads.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
 checkout of commit 9bfdeac (which holds the same RTL) with the same figures.
 R5 to R7 were made on the RTL under review and were not repeated. R8 ran
 on a clean checkout of its commit with six threads, the others with four.
+R9 ran in the working tree of its commit, with four threads.
