@@ -1,7 +1,7 @@
 R9: both levels placed with the run-head coalescer
 ==================================================
 
-The coalescer of commit 73df0ca picks the lowest run head of a set in a
+The coalescer of commit ba0bc9c picks the lowest run head of a set in a
 short loop and does the line select, the compare and the clear in pipeline
 stages behind it (the specification's Coalescing order). Each slice now
 compares its lanes 1 to 3 with the lane below, so the slice was rebuilt as
@@ -28,7 +28,7 @@ compares sit a cycle behind the address outputs.
 
    * - figure
      - R8 (fc8d4a6)
-     - R9 (73df0ca)
+     - R9 (ba0bc9c)
    * - top instances after synthesis
      - 39,753
      - 41,885

@@ -112,7 +112,7 @@ standard-cell area without macros.
      - `R8 <R8_top_placement_rtl_rework.rst>`_
    * - R9
      - both
-     - 73df0ca
+     - ba0bc9c
      - detailed placement
      - top +17.8, slice +47.1
      - 0.0

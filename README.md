@@ -15,7 +15,7 @@ routing or GDS in the committed flow yet.
 
 ## Targets and results
 
-The figures of both levels come from commit `73df0ca` (run R9, `make
+The figures of both levels come from commit `ba0bc9c` (run R9, `make
 slice-place slice-abstract top-place`), whose RTL and flow are the ones in
 this tree; the channel width comes from R4 on `9bfdeac`, whose floorplan is
 unchanged. The runs are described in [runs/](runs/README.rst).
