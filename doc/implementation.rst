@@ -35,8 +35,22 @@ reports and pictures to ``build/<level>/reports/``.
      - ``2_pdn.odb``
    * - ``slice-place``, ``top-place``
      - ``3_global.odb`` (global placement, scan chains), ``3_repair.odb``, ``3_place.odb``
+   * - ``slice-cts``
+     - ``4_tree.odb`` (clock tree, SRAM clocks), ``4_cts.odb`` (repair after
+       the tree) and the clock report ``reports/4_cts.clock.rpt``
+   * - ``slice-route``
+     - ``5_global_route.odb`` (global route, repair), ``5_route.odb``
+       (detailed route, antenna repair)
+   * - ``slice-final``
+     - ``6_final.odb`` (fill), ``6_final.v``, ``6_final.def``,
+       ``6_final.sdc``, ``6_final.spef``, ``6_final.gds``, the clock report
+       ``reports/6_final.clock.rpt``
    * - ``slice-abstract``
-     - ``build/vfu_slice/abstract/``: ``vfu_slice.lef`` and one Liberty view a corner
+     - ``build/vfu_slice/abstract/``: ``vfu_slice.lef`` and one Liberty view a
+       corner, from the slice stage that ``SLICE_VIEW_STAGE`` names
+   * - ``slice-signoff``
+     - ``signoff run signoff/vfu_slice.toml`` on the routed slice, into
+       ``build/signoff/vfu_slice/``
    * - ``floorplan-check``
      - the floorplan and scan check of the placed levels, and its bad-input case
 
@@ -56,7 +70,12 @@ The flow stops with an error on:
 - a supply pin that the grid does not reach (``check_power_grid`` on ``VDD``
   and ``VSS`` after the grid and after placement),
 - a port without a place, or a pin group that does not fit its span,
-- illegal placement (``check_placement``).
+- illegal placement (``check_placement``),
+- global route overflow, or setup or hold slack below -20 ps after repair at
+  global route, which stops the flow before detailed routing,
+- a clock tree outside the limits of its clock report,
+- a cell without layout in the GDS, other than the SRAM macros, whose kit
+  views have none.
 
 Floorplan check
 ---------------
@@ -133,6 +152,13 @@ synthesis. Nothing from the kit is copied into the repository.
      - ``BUFx2``, ``BUFx3`` and ``BUFx4`` in LVT
    * - scan flops
      - ``DFFHQNx1``, ``x2``, ``x3`` and their twins ``SDFHx1``, ``x2``, ``x3``
+   * - fill
+     - the platform's fill and decap cells in LVT and SLVT
+   * - stream
+     - the kit's cell GDS of LVT and SLVT, the platform's KLayout technology
+       file and its list of cells allowed to stay empty (the SRAMs)
+   * - extraction
+     - the platform's OpenRCX rules
 
 The SLVT share is reported by every placement and held to 28% by the
 floorplan check. RVT gives no timing and little leakage at this stage, so its
@@ -353,18 +379,123 @@ Clocking
 Placement times the clock as ideal, with the SDC's 30 ps setup uncertainty
 and 5% derates. Clock wires are estimated on M5
 (``set_wire_rc -clock -layer M5``) rather than with the platform's average,
-because the tree is to be routed there. The tree, when it is built, uses the
-set-up's ``BUFx4`` to ``BUFx12`` buffers, and the SRAM clock pins are to be
-clocked early (60 to 100 ps ahead of the flops) to meet the macros' 50 ps
-input hold without buffers.
+because the tree is routed there.
+
+The tree is built in ``flow/scripts/tree.tcl`` with the slow corner alone,
+because the tree builder finds no layout for the dummy loads of a second
+corner's libraries (CTS-0118). It uses the set-up's ``BUFx4`` to ``BUFx12``
+buffers, with ``BUFx12`` at the root, and the options in
+``flow/stages.tcl``. The clusters are kept small (10 sinks within 20 um, and
+two clock gates within 20 um), because the clock gates of the input
+registers take their enable from a port, and every ps by which a gate's clock
+runs ahead of its flops comes out of that port's 270 ps. The tree gets no
+non-default rule on its root nets. With the rule, global route spent over 30
+minutes dropping it net by net and did not finish.
+
+The SRAM clock pins are taken off the clock net before the tree is built.
+Each is then driven by a ``BUFx4`` of its own beside the macro, whose input
+is moved from tree net to tree net until the macro's clock arrives 60 to
+100 ps ahead of the mean arrival at the flops. The macros need 50 ps of
+input hold, which the early clock gives without buffers on their inputs, and
+the read path gains the same time. The buffer keeps the macro's 25 fF clock
+pin off the tree.
+
+Repair after the tree (``flow/scripts/cts.tcl``) loads the slow and the
+fast corner together. The SDC is read again once the tree exists
+(``clock_tree_built`` is set), so that the port budgets count from the
+tree's mean arrival. Setup is repaired first, then hold at both corners with
+the set-up's hold cells alone. Every slice input needs a few hold buffers,
+because the top launches at the mean clock arrival and the early and late
+derates of 5% open about 40 ps on an insertion delay of 400 ps. Hold repair
+may therefore add up to 40% of the instances in buffers.
+
+Clock report
+------------
+
+``flow/scripts/clock_report.tcl`` reads a stage (``4_cts``, or ``6_final``
+with its SPEF) at one corner a session and reports the spread and the latest
+arrival of the flops, the worst slew at the clock pins of the flops, gates
+and macros, the worst slew at the inputs of the tree's buffers, and each
+SRAM's lead over the mean flop arrival. The figures are held to the limits in
+``flow/stages.tcl``. The same session then applies the limits of
+``tests/cases/clock_tight_skew/limits.tcl`` (1 ps of skew), which no tree
+meets, and fails unless they are rejected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - limit
+     - slow
+     - fast
+     - typical
+   * - spread of the flops
+     - 100 ps
+     - 80 ps
+     - 90 ps
+   * - latest flop
+     - 500 ps
+     - 350 ps
+     - 400 ps
+   * - clock pin slew
+     - 60 ps
+     - 60 ps
+     - 60 ps
+   * - SRAM lead
+     - 60 to 100 ps
+     -
+     -
+
+Routing
+-------
+
+Global route (``flow/scripts/global_route.tcl``) uses the set-up's layers,
+M2 to M6 for signals and M4 to M6 for clocks, and holds back 15% of each
+layer's tracks. The platform's 25% left 1,769 overflows above the queue that
+the router could not clear. Global placement also keeps the cell density of
+the strip above the queue macros at 50% (``plan(sparse_regions)``), because
+every east-west wire that does not cross the macros on M6 passes there.
+After routing, slew and capacitance are repaired, then setup to the stage
+margin and hold, each followed by an incremental route. The stage saves a
+picture of the congestion, ``reports/<level>.global_route.png``, also when
+global route fails, and stops when setup or hold slack is below -20 ps.
+
+Detailed route (``flow/scripts/route.tcl``) follows the global route's
+guides on the same layers. Antennas are checked after it and repaired, with
+another detailed route, for up to three rounds. ASAP7's technology LEF has no
+antenna rules, so the check finds nothing. The router's remaining violations
+are counted from ``reports/route.drc.rpt``.
+
+Final views
+-----------
+
+The final stage (``flow/scripts/final.tcl``) fills the rows with the
+set-up's fill and decap cells of both Vts in use, since the filler needs one
+of each Vt beside its cells, connects their supply pins,
+writes ``6_final.odb`` and its DEF, and writes the netlist without the cells
+that have no timing view (fill, decap and taps). It then extracts the
+parasitics with the platform's OpenRCX rules into ``6_final.spef`` and times
+the slow and fast corners on them. ``flow/scripts/gds.py`` streams the DEF
+through KLayout with the platform's layer map, reading every LEF by its full
+path, and replaces each cell by its layout from the kit's GDS of the two Vts
+in use. The SRAM macros have no layout in the kit and stay empty, as the
+platform allows (``GDS_ALLOW_EMPTY``).
+
+The slice views for the top are written one corner a session, from the
+flow's SDC without its driving cells. ``SLICE_VIEW_STAGE`` names the slice
+database that they come from. It is ``3_place`` (estimated wires, ideal
+clocks) until the routed slice closes, and ``6_final`` then takes the routed
+slice with its extracted parasitics and its tree.
 
 Stage margins
 -------------
 
 Each stage that repairs timing works to a setup margin above zero slack,
 which covers what the stage cannot yet see. The margins are set in
-``flow/stages.tcl``. The flow ends at detailed placement, so only placement
-repair has one so far.
+``flow/stages.tcl``. Hold is repaired after the tree and at global route
+with a margin of 10 ps at both corners, because the slice is timed alone
+here, and hold inside a block reads 4 to 6 ps worse when the top is timed
+flat.
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +508,14 @@ repair has one so far.
      - 60 ps
      - no clock tree (about 30 ps of skew), wires estimated from placement
        (about 20 ps on long nets) and legalisation still to come
+   * - repair after the tree
+     - 30 ps
+     - wires still estimated from placement, and global route's detours
+       cost about 20 ps on the long nets
+   * - global route
+     - 15 ps
+     - detailed routing's vias and jogs and the coupling that extraction
+       adds, about 10 ps on the long nets
 
 Placement settings
 ------------------

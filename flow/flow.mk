@@ -6,6 +6,7 @@ BUILD ?= $(PROJECT)/build
 THREADS ?= 4
 OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 
 COMMON_RTL := $(addprefix $(PROJECT)/rtl/common/,vfu_pkg.sv vfu_sync.sv vfu_sram_64x256.sv vfu_sram_128x64.sv)
 SLICE_RTL ?= $(sort $(wildcard $(PROJECT)/rtl/slice/*.sv))
@@ -41,7 +42,7 @@ define run_stage
 	@echo "flow: $(1) $(2)"
 	@{ QT_QPA_PLATFORM=offscreen $(4) LEVEL=$(1) PROJECT=$(PROJECT) LEVEL_BUILD=$(BUILD)/$(1) THREADS=$(THREADS) FLOW_SDC=$(SDC_$(1)) \
 	  SLICE_VIEWS=$(SLICE_VIEWS) $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/scripts/$(3).tcl; \
-	  echo $$? > $(BUILD)/$(1)/logs/$(2).status; } 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log | grep -E '^(flow|stage|timing|cells|macros|pins|scan|power|check|utilization|Error|\[ERROR)'
+	  echo $$? > $(BUILD)/$(1)/logs/$(2).status; } 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log | grep -E '^(flow|stage|timing|clock|cells|macros|pins|scan|power|check|utilization|Error|\[ERROR)'
 	@exit $$(cat $(BUILD)/$(1)/logs/$(2).status)
 endef
 
@@ -94,25 +95,70 @@ $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),2_pdn,2_
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),3_global,2_pdn.odb,global)))
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),3_repair,3_global.odb,repair)))
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),3_place,3_repair.odb,detail)))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),4_tree,3_place.odb,tree)))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),4_cts,4_tree.odb,cts)))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),5_global_route,4_cts.odb,global_route)))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),5_route,5_global_route.odb,route)))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),6_final,5_route.odb,final)))
 
-# Slice views for the top, one corner a session
-$(SLICE_VIEWS)/abstract.sig: $(BUILD)/vfu_slice/3_place.odb FORCE
-	$(call signature,$(BUILD)/vfu_slice/3_place.odb $(FLOW_DIR)/scripts/abstract.tcl $(STAGE_COMMON) $(SDC_INPUTS_vfu_slice))
+# Final views that the final stage writes beside its database, and the GDS stream
+define final_rules
+$(addprefix $(BUILD)/$(1)/6_final.,v def sdc spef): $(BUILD)/$(1)/6_final.odb ;
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(FLOW_DIR)/scripts/gds.py
+	@echo "flow: $(1) GDS"
+	@SLICE_VIEWS=$(SLICE_VIEWS) $(PYTHON_EXE) $(FLOW_DIR)/scripts/gds.py $(BUILD)/$(1)/setup/technology.tcl \
+	  $(FLOW_DIR)/$(1)/plan.tcl $$< $$@.new > $(BUILD)/$(1)/logs/6_gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }
+	@mv $$@.new $$@
+	@grep '^stream: wrote' $(BUILD)/$(1)/logs/6_gds.log
+endef
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call final_rules,$(level))))
+
+# Clock tree report of a level's stage at each corner, with its bad-input case, which must be
+# rejected: level, stage, and what the stage's extraction needs
+define clock_rules
+$(BUILD)/$(1)/reports/$(2).clock.rpt: $(BUILD)/$(1)/$(2).odb $(3) $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/stages.tcl \
+  $(PROJECT)/tests/cases/clock_tight_skew/limits.tcl
+	$$(call run_stage,$(1),$(2).clock_slow,clock_report,STAGE=$(2) CORNER=slow)
+	$$(call run_stage,$(1),$(2).clock_fast,clock_report,STAGE=$(2) CORNER=fast)
+	$$(call run_stage,$(1),$(2).clock_typ,clock_report,STAGE=$(2) CORNER=typ)
+	@cat $(BUILD)/$(1)/reports/clock_slow.rpt $(BUILD)/$(1)/reports/clock_fast.rpt $(BUILD)/$(1)/reports/clock_typ.rpt > $$@
+endef
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call clock_rules,$(level),4_cts)))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call clock_rules,$(level),6_final,$(BUILD)/$(level)/6_final.spef)))
+
+# Slice views for the top, one corner a session. They come from the placed slice until the routed
+# slice closes (SLICE_VIEW_STAGE=6_final then takes the routed database and its parasitics).
+SLICE_VIEW_STAGE ?= 3_place
+SLICE_VIEW_INPUTS_3_place := $(BUILD)/vfu_slice/3_place.odb
+SLICE_VIEW_INPUTS_6_final := $(BUILD)/vfu_slice/6_final.odb $(BUILD)/vfu_slice/6_final.spef
+
+$(SLICE_VIEWS)/abstract.sig: $(SLICE_VIEW_INPUTS_$(SLICE_VIEW_STAGE)) FORCE
+	@test -n "$(SLICE_VIEW_INPUTS_$(SLICE_VIEW_STAGE))" || { echo "flow: no slice views from stage $(SLICE_VIEW_STAGE)"; exit 1; }
+	$(call signature,$(SLICE_VIEW_INPUTS_$(SLICE_VIEW_STAGE)) $(FLOW_DIR)/scripts/abstract.tcl $(STAGE_COMMON) $(SDC_INPUTS_vfu_slice),$(SLICE_VIEW_STAGE))
 
 $(SLICE_VIEWS)/vfu_slice_%.lib: $(SLICE_VIEWS)/abstract.sig
-	$(call run_stage,vfu_slice,abstract_$*,abstract,CORNER=$*)
+	$(call run_stage,vfu_slice,abstract_$*,abstract,CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE))
 
 # The slow corner's session writes the abstract too
 $(SLICE_VIEWS)/vfu_slice.lef: $(SLICE_VIEWS)/vfu_slice_slow.lib ;
 
 # Level targets
-.PHONY: slice-setup slice-synth slice-floorplan slice-pdn slice-place slice-abstract
+.PHONY: slice-setup slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-abstract
 slice-setup: $(BUILD)/vfu_slice/setup/technology.tcl
 slice-synth: $(BUILD)/vfu_slice/1_synth.v
 slice-floorplan: $(BUILD)/vfu_slice/2_macros.odb
 slice-pdn: $(BUILD)/vfu_slice/2_pdn.odb
 slice-place: $(BUILD)/vfu_slice/3_place.odb
+slice-cts: $(BUILD)/vfu_slice/4_cts.odb $(BUILD)/vfu_slice/reports/4_cts.clock.rpt
+slice-route: $(BUILD)/vfu_slice/5_route.odb
+slice-final: $(addprefix $(BUILD)/vfu_slice/6_final.,gds v def sdc spef) $(BUILD)/vfu_slice/reports/6_final.clock.rpt
 slice-abstract: $(addprefix $(SLICE_VIEWS)/,vfu_slice.lef vfu_slice_slow.lib vfu_slice_fast.lib vfu_slice_typ.lib)
+
+# Sign-off run of the slice on the routed results, in its own folder
+.PHONY: slice-signoff
+slice-signoff: $(addprefix $(BUILD)/vfu_slice/6_final.,gds v def sdc spef)
+	signoff run signoff/vfu_slice.toml -j $(THREADS) --out $(BUILD)/signoff/vfu_slice
 
 .PHONY: top-setup top-synth top-floorplan top-pdn top-place
 top-setup: $(BUILD)/geyser_vfu/setup/technology.tcl

@@ -3,9 +3,10 @@ Geyser-VFU runs
 
 Each run that decided something has a record beside this page. Figures are
 at the slow corner (SS, 0.63 V, 100 C) with the SDC's 5% derates and 30 ps
-setup uncertainty, with ideal clocks, since no level has a clock tree yet.
-Hold, overflow and DRC wait for the clock tree and routing. Areas are
-standard-cell area without macros.
+setup uncertainty. Placement runs (up to R9) have ideal clocks. R10 has
+the clocks propagated through the built tree, and hold at the slow and the
+fast corner (FF), both on the placement estimate. Areas are standard-cell area
+without macros.
 
 .. list-table::
    :header-rows: 1
@@ -121,10 +122,23 @@ standard-cell area without macros.
      - not run
      - top 5,721, slice 11,398 at synthesis
      - `R9 <R9_both_levels_run_heads.rst>`_
+   * - R10
+     - slice
+     - fbba900
+     - global route (failed)
+     - -62.3 after the tree
+     - -3.4
+     - +13.4 slow, +9.0 fast
+     - 965 congested places
+     - not run
+     - 4,585 at synthesis
+     - `R10 <R10_slice_clock_tree_and_route.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
 checkout of commit 9bfdeac (which holds the same RTL) with the same figures.
 R5 to R7 were made on the RTL under review and were not repeated. R8 ran
 on a clean checkout of its commit with six threads, the others with four.
-R9 ran in the working tree of its commit, with four threads.
+R9 ran in the working tree of its commit, with four threads. R10 ran on the
+slice RTL of fbba900 (before the neighbour compares) with the clock tree and
+route stages under development, with eight threads.

@@ -8,21 +8,35 @@ if {[info exists ::env(CORNER)]} {
 set views [file join $build abstract]
 file mkdir $views
 
-# Read the placed slice with one corner's libraries
-read_db [file join $build 3_place.odb]
+# Read the slice with one corner's libraries: the routed database with its extracted parasitics
+# and built tree, or the placed one with estimated wires and ideal clocks
+set stage 3_place
+if {[info exists ::env(VIEW_STAGE)]} {
+  set stage $::env(VIEW_STAGE)
+}
+read_db [file join $build $stage.odb]
 read_timing $corner
+if {$stage eq "6_final"} {
+  read_parasitics [file join $build 6_final.spef]
+  set clock_tree_built 1
+}
 
-# Read the SDC without its driving cells, because the model would count the clock port's driver into every arc
+# Read the SDC without its driving cells, because the model would count the clock port's driver
+# into every arc. Once the tree is built, the port budgets count from its mean arrival.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 read_constraints
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
+if {$stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+} else {
+  source $tech(set_rc)
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
-# Estimate the wires as the stages do, and keep source latency out of the model
-source $tech(set_rc)
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# Keep source latency out of the model
 set_clock_latency -source 0 [all_clocks]
 
 # Write the timing view, and the abstract in the slow session

@@ -6,12 +6,29 @@ load_stage 2_pdn
 # Keep the fast Vt out until timing repair
 set_dont_use [get_lib_cells *_ASAP7_75t_$tech(vt_fast)]
 
+# Hold the cell density down where the plan leaves room for wires
+set sparse {}
+if {[info exists plan(sparse_regions)]} {
+  foreach region $plan(sparse_regions) {
+    lassign $region x0 y0 x1 y1 density
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $blockage setMaxDensity $density
+    lappend sparse $blockage
+    puts "stage: cells held to $density% from ($x0, $y0) to ($x1, $y1)"
+  }
+}
+
 # Place timing-driven with the ports fixed
 set modes -timing_driven
 if {$place(routability,$level)} {
   lappend modes -routability_driven
 }
 global_placement {*}$modes -density $place(density) -pad_left $place(padding) -pad_right $place(padding)
+
+# Drop the density limits, which the legaliser would take for full blockages
+foreach blockage $sparse {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Stitch the level's own flops into chains by location, one clock a chain
 foreach {first count clock} $plan(chains) {

@@ -27,18 +27,21 @@ proc read_physical {} {
   }
 }
 
-# Read one corner's timing views, cells first and macros after
-proc read_timing {corner} {
+# Read the timing views of one corner or several, cells first and macros after
+proc read_timing {corners} {
   global tech plan
   source $tech(liberty_messages)
-  foreach lib $tech(${corner}_libs) {
-    read_liberty $lib
+  set scope {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach lib $plan(macro_libs,$corner) {
-    read_liberty $lib
-  }
-  foreach lib $tech(${corner}_driver_libs) {
-    read_liberty $lib
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set scope [list -corner $corner]
+    }
+    foreach lib [concat $tech(${corner}_libs) $plan(macro_libs,$corner) $tech(${corner}_driver_libs)] {
+      read_liberty {*}$scope $lib
+    }
   }
 }
 
@@ -58,16 +61,49 @@ proc read_constraints {} {
   }
 }
 
-# Load the previous stage's database with the slow corner
-proc load_stage {name} {
+# Load the previous stage's database, with the slow corner unless others are named. Once the tree
+# is built (a stage sets clock_tree_built), the SDC counts the port budgets from the tree's mean
+# arrival and the clocks are propagated.
+proc load_stage {name {corners slow}} {
   global build tech
   read_db [file join $build $name.odb]
-  read_timing slow
-  read_constraints
+  read_timing $corners
   source $tech(set_rc)
   set_wire_rc -clock -layer M5
+  read_constraints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_dont_use $tech(dont_use)
   set_dont_use [get_lib_cells *_ASAP7_75t_R]
+}
+
+# Repair hold with the set-up's hold cells alone, and keep setup slack above zero
+proc repair_hold {} {
+  global tech margin hold
+  set barred {}
+  foreach cell [get_lib_cells *] {
+    if {[sta::LibertyCell_is_buffer $cell] && [get_name $cell] ni $tech(hold_cells)} {
+      lappend barred $cell
+    }
+  }
+  set_dont_use $barred
+  repair_timing -hold -hold_margin $margin(hold) -setup_margin 0 -max_buffer_percent $hold(max_buffer_percent)
+  unset_dont_use $barred
+  set_dont_use $tech(dont_use)
+  set_dont_use [get_lib_cells *_ASAP7_75t_R]
+}
+
+# Read the extracted parasitics into every corner that is loaded
+proc read_parasitics {spef} {
+  set corners [sta::scenes]
+  if {[llength $corners] == 1} {
+    read_spef $spef
+    return
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc save_stage {name} {
@@ -112,7 +148,8 @@ proc check_constraints {stage} {
   puts "stage: check_setup clean, $bounded endpoints bounded by set_max_delay alone"
 }
 
-# Report slack and the worst paths at the slow corner
+# Report slack and the worst paths over the loaded corners, and hold at each corner once the tree
+# is built
 proc report_timing_summary {stage} {
   set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
   set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
@@ -120,6 +157,20 @@ proc report_timing_summary {stage} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > [report_file $stage.paths.rpt]
   report_checks -path_delay max -group_path_count 1 -digits 1
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach name [sta::scenes] {
+      set scene [sta::find_scene $name]
+      set line "timing: $stage $name"
+      foreach {side check} {max setup min hold} {
+        set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+        set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+        append line [format " %s WNS %.1f ps TNS %.1f ps" $check $worst $total]
+      }
+      puts $line
+    }
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+      -fields {slew cap input_pins fanout} -digits 1 > [report_file $stage.hold_paths.rpt]
+  }
   return [list $wns $tns]
 }
 

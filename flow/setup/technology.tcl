@@ -26,6 +26,7 @@ set names {
   WC_TEMPERATURE WC_VOLTAGE BC_TEMPERATURE BC_VOLTAGE
   TAP_CELL_NAME TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT HOLD_BUF_CELL FILL_CELLS
   MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER MAKE_TRACKS SET_RC_TCL PLATFORM_TCL
+  RCX_RULES GDS_FILES KLAYOUT_TECH_FILE GDS_ALLOW_EMPTY
 }
 set targets {}
 foreach name $names {
@@ -181,6 +182,34 @@ if {$clock_gate eq ""} {
   puts stderr "technology: no ICGx1 cell in the primary Vt"
   exit 1
 }
+# Fill with the cells of the Vts in use, since the filler needs one of each Vt beside its cells
+set fill_cells {}
+foreach cell $platform(FILL_CELLS) {
+  foreach vt $vts {
+    if {[string match "*_ASAP7_75t_[string map {VT ""} $vt]" $cell]} {
+      lappend fill_cells $cell
+    }
+  }
+}
+if {$fill_cells eq ""} {
+  puts stderr "technology: no fill cells in the Vts $vts"
+  exit 1
+}
+
+# Stream the cells of the Vts in use
+set gds_files {}
+foreach file $platform(GDS_FILES) {
+  foreach vt $vts {
+    if {[string match "*_[string map {VT ""} $vt]_*" [file tail $file]]} {
+      lappend gds_files $file
+    }
+  }
+}
+if {[llength $gds_files] != [llength $vts]} {
+  puts stderr "technology: found [llength $gds_files] cell GDS files for the Vts $vts"
+  exit 1
+}
+
 set scan_flops {}
 foreach drive {1 2 3} {
   set plain DFFHQNx${drive}_ASAP7_75t_$primary
@@ -221,10 +250,14 @@ foreach {key value} [list \
   tap_cell $platform(TAP_CELL_NAME) \
   tie_high $platform(TIEHI_CELL_AND_PORT) \
   tie_low $platform(TIELO_CELL_AND_PORT) \
-  fill_cells $platform(FILL_CELLS) \
+  fill_cells $fill_cells \
   make_tracks $platform(MAKE_TRACKS) \
   set_rc $platform(SET_RC_TCL) \
   liberty_messages $platform(PLATFORM_TCL) \
+  rcx_rules $platform(RCX_RULES) \
+  gds_files $gds_files \
+  klayout_tech $platform(KLAYOUT_TECH_FILE) \
+  gds_allow_empty $platform(GDS_ALLOW_EMPTY) \
 ] {
   puts $handle [list set tech($key) $value]
 }

@@ -16,6 +16,9 @@ foreach master $plan(macro_masters) {
 set plan(macro_libs,fast) $plan(macro_libs,slow)
 set plan(macro_libs,typ) $plan(macro_libs,slow)
 
+# Clock the SRAMs ahead of the flops
+set plan(early_clock_masters) $plan(macro_masters)
+
 # Keep-out around every macro, in um
 set plan(macro_halo) 2.0
 
@@ -32,6 +35,14 @@ set plan(macros) {
   {queue_high_bank1 {u_return_queue.*g_bank\[1\].*u_high} fakeram7_64x256 R0 161.514 1.08}
   {descriptor_low   {u_descriptor_cache.*u_low}            fakeram7_128x64 MY 11.988 10.80}
   {descriptor_high  {u_descriptor_cache.*u_high}           fakeram7_128x64 MY 11.988 36.45}
+}
+
+# Regions of lower cell density, in um and percent
+#
+# Every east-west wire between the queue and the crossbar that does not cross the macros on M6 runs
+# through the strip above the queue, where global route overflowed with the cells at full density.
+set plan(sparse_regions) {
+  {114.0 50.0 279.0 68.04 50}
 }
 
 # Pins by interface, edge, layer and span in um, listed from the span's start

@@ -9,3 +9,11 @@ ImageMagick scaled it down for this folder::
 
     convert build/vfu_slice/reports/vfu_slice.place.png -resize 1000x1000 -colors 64 runs/pictures/vfu_slice_place.png
     convert build/geyser_vfu/reports/geyser_vfu.place.png -resize 500x1000 -colors 64 runs/pictures/geyser_vfu_place.png
+
+``vfu_slice_cts.png`` shows the slice after repair following the clock tree
+(run R10), with the hold buffers of the beat inputs crowding the east edge.
+The run's ``4_cts.odb`` was drawn with the same ``save_image`` command that
+``flow/scripts/cts.tcl`` now ends with, into
+``build/vfu_slice/reports/vfu_slice.cts.png``, and scaled down::
+
+    convert build/vfu_slice/reports/vfu_slice.cts.png -resize 1000x1000 -colors 64 runs/pictures/vfu_slice_cts.png

@@ -66,8 +66,8 @@ step_background top-synth make top-synth THREADS=$threads
 
 # Function checks of both levels
 step lock signoff lock
+step_background slice-function signoff run signoff/vfu_slice.toml --only lock,design,bench,mutants,coverage -j "$threads" --out "$out/vfu_slice-function"
 step top-function signoff run signoff/geyser_vfu.toml --only lock,design,bench,mutants,coverage -j "$mutant_jobs" --out "$out/geyser_vfu-function"
-step slice-function signoff run signoff/vfu_slice.toml --only lock,design,bench,mutants,coverage -j "$threads" --out "$out/vfu_slice-function"
 step xcheck bash tests/xcheck/run.sh
 
 wait_steps

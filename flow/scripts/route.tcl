@@ -1,0 +1,37 @@
+# Detailed route and antenna repair
+source [file join [file dirname [info script]] load.tcl]
+set clock_tree_built 1
+load_stage 5_global_route
+
+# Route along the global route's guides
+set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
+set route_options [list -bottom_routing_layer [lindex $tech(signal_layers) 0] \
+  -top_routing_layer [lindex $tech(signal_layers) end] -verbose 1]
+detailed_route {*}$route_options -output_drc [report_file route.drc.rpt]
+
+# Repair antennas and route again, for a bounded number of rounds
+set round 0
+set violations [check_antennas -report_file [report_file route.antenna.rpt]]
+while {$violations > 0 && $round < $route(antenna_rounds)} {
+  incr round
+  puts "check: antenna round $round, $violations nets"
+  repair_antennas
+  detailed_route {*}$route_options -output_drc [report_file route.drc.rpt]
+  set violations [check_antennas -report_file [report_file route.antenna.rpt]]
+}
+puts "check: $violations antenna violations after $round repair rounds"
+
+# Count what the router's checker left
+set markers 0
+set handle [open [report_file route.drc.rpt]]
+foreach line [split [read $handle] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $handle
+puts "check: $markers routing violations"
+
+estimate_parasitics -global_routing
+report_timing_summary route
+save_stage 5_route

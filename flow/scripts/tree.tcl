@@ -1,0 +1,164 @@
+# Clock tree
+source [file join [file dirname [info script]] load.tcl]
+
+# Build the tree with the slow corner alone, since the tree builder finds no layout for the dummy
+# loads of a second corner's libraries (CTS-0118)
+load_stage 3_place
+estimate_parasitics -placement
+
+# Take the early-clocked macros off the tree
+set early_masters {}
+if {[info exists plan(early_clock_masters)]} {
+  set early_masters $plan(early_clock_masters)
+}
+set early_pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] getName] ni $early_masters} {
+    continue
+  }
+  lappend early_pins [list $iterm [$iterm getNet] $pin]
+  $iterm disconnect
+}
+puts "clock: [llength $early_pins] macro clock pins held off the tree"
+
+# Build the tree from the set-up's buffers, with dummy loads in the primary Vt
+set_dont_use [get_lib_cells *_ASAP7_75t_$tech(vt_fast)]
+clock_tree_synthesis -buf_list $tech(cts_buffers) -root_buf $tech(cts_root) \
+  -sink_clustering_enable -repair_clock_nets {*}$cts(options)
+report_cts -out_file [report_file cts.rpt]
+unset_dont_use [get_lib_cells *_ASAP7_75t_$tech(vt_fast)]
+set_dont_use $tech(dont_use)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean arrival at the flops in ps
+proc timed {arrival} {
+  return [expr {[string is double -strict $arrival] && abs($arrival) < 1e9}]
+}
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[timed $arrival] && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend arrivals $arrival
+  }
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "clock: flops from %.1f to %.1f ps, mean %.1f ps over %d" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $flop_mean [llength $arrivals]]
+
+# Collect the buffered nets of the tree below a root net, with their drivers' arrivals
+proc tree_nets {root} {
+  global tech
+  set found [dict create $root 0.0]
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $tech(cts_buffers)} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {![$output isOutputSignal] || $next eq "NULL" || [dict exists $found $next]} {
+          continue
+        }
+        set arrival [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
+        if {[timed $arrival]} {
+          dict set found $next $arrival
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc distance {net x y} {
+  set box [$net getTermBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+
+# Drive each macro clock pin through its own buffer beside the macro, from the tree net that gives
+# the stage's lead over the flops, the nearest such net first. The macros need 50 ps of input hold,
+# and an early clock gives it without buffers on their inputs and lends the read path the same
+# time. The buffer keeps the macro's clock load off the tree.
+lassign $cts(macro_lead) lead_min lead_max
+set lead_target [expr {($lead_min + $lead_max) / 2.0}]
+set halo [dbu $plan(macro_halo)]
+set index 0
+foreach entry $early_pins {
+  lassign $entry iterm root pin
+  set macro [[$iterm getInst] getBBox]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {$x - [$macro xMin] < [$macro xMax] - $x} {
+    set x [expr {[$macro xMin] - $halo - [dbu 1.0]}]
+  } else {
+    set x [expr {[$macro xMax] + $halo + [dbu 0.2]}]
+  }
+  set nets [tree_nets $root]
+
+  # Place the buffer, then move its input from net to net until the lead fits
+  set name early_clock_$index
+  incr index
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tech(cts_buffers) 0]] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block $name]
+  $output_net setSigType CLOCK
+  $iterm connect $output_net
+  foreach buffer_iterm [$buffer getITerms] {
+    if {[$buffer_iterm isInputSignal]} {
+      set input $buffer_iterm
+    } elseif {[$buffer_iterm isOutputSignal]} {
+      $buffer_iterm connect $output_net
+    }
+  }
+  set extra 30.0
+  set tried {}
+  set lead 0.0
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    set best ""
+    set best_cost 1e30
+    dict for {net arrival} $nets {
+      if {$net in $tried} {
+        continue
+      }
+      set error [expr {abs($flop_mean - $arrival - $extra - $lead_target)}]
+      set inside [expr {$error <= ($lead_max - $lead_min) / 2.0 - 5}]
+      set cost [expr {$inside ? [distance $net $x $y] : 1e12 + $error}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lappend tried $best
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    set arrival [get_property $pin arrival_max_rise]
+    set lead [expr {$flop_mean - $arrival}]
+    if {$lead >= $lead_min && $lead <= $lead_max} {
+      break
+    }
+    set extra [expr {$arrival - [dict get $nets $best]}]
+  }
+  puts [format "clock: %s on %s through %s, %.1f ps ahead of the flops" \
+    [get_full_name $pin] [[$input getNet] getName] $name $lead]
+}
+
+# Legalise the tree's buffers
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew > [report_file tree.skew.rpt]
+save_stage 4_tree

@@ -1,0 +1,2 @@
+# Clock limits that no tree meets
+set case(limits) {skew 1}
