@@ -10,8 +10,9 @@ file. It is built in ASAP7 at 1.0 GHz as two levels: the lane-quad slice
 ![geyser_vfu after placement](runs/pictures/geyser_vfu_place.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
-1.0 GHz with positive slack at the slow corner; no level has a clock tree,
-routing or GDS in the committed flow yet.
+1.0 GHz with positive slack at the slow corner. The slice has a clock tree,
+but its global route still overflows, so no level is routed and there is no
+GDS yet.
 
 ## Targets and results
 
@@ -58,8 +59,10 @@ Open (each stands in `signoff/pending`):
   limit.
 - The merge width stays at 4 although M = 2 would bring the slice nearer
   its estimated 25,000 instances (R1); M = 2 is not built.
-- Clock trees, routing, GDS, slice views from a routed slice, IR drop, and
-  the sign-off runs of every check that needs a layout.
+- The slice's global route overflows at its east edge, where the hold
+  buffers of the beat inputs crowd the margin (R10). Detailed routing, GDS,
+  slice views from a routed slice, the top's tree and routing, IR drop and
+  the sign-off runs of every check that needs a layout wait for it.
 
 ## Using it
 
@@ -75,6 +78,8 @@ model checker Rumur (Debian package `rumur`, for `make model` only).
 | `make bench` | lock, design and bench checks of both levels |
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-place`, `make top-place` | the flow through detailed placement |
+| `make slice-cts`, `make slice-route`, `make slice-final` | the slice's clock tree, routing, and final views with GDS |
+| `make slice-signoff` | `signoff run` on the routed slice |
 | `make floorplan-check` | the floorplan and scan check of the placed levels |
 
 `THREADS` (default 4) pins the thread count of every run. Build output goes
