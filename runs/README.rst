@@ -3,7 +3,7 @@ Geyser-VFU runs
 
 Each run that decided something has a record beside this page. Figures are
 at the slow corner (SS, 0.63 V, 100 C) with the SDC's 5% derates and 30 ps
-setup uncertainty. Placement runs (up to R9) have ideal clocks. R10 has
+setup uncertainty. Placement runs (R1 to R9 and R11) have ideal clocks. R10 has
 the clocks propagated through the built tree, and hold at the slow and the
 fast corner (FF), both on the placement estimate. Areas are standard-cell area
 without macros.
@@ -133,6 +133,17 @@ without macros.
      - not run
      - 4,585 at synthesis
      - `R10 <R10_slice_clock_tree_and_route.rst>`_
+   * - R11
+     - both
+     - ba0bc9c
+     - detailed placement
+     - top -4.0, slice +17.7
+     - top -0.016
+     - not run
+     - not run
+     - not run
+     - top 5,721, slice 11,398 at synthesis
+     - `R11 <R11_both_levels_with_route_flow.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -141,4 +152,5 @@ R5 to R7 were made on the RTL under review and were not repeated. R8 ran
 on a clean checkout of its commit with six threads, the others with four.
 R9 ran in the working tree of its commit, with four threads. R10 ran on the
 slice RTL of fbba900 (before the neighbour compares) with the clock tree and
-route stages under development, with eight threads.
+route stages under development, with eight threads. R11 ran the flow of
+commit 99aa704 in its working tree, with four threads.
