@@ -205,6 +205,8 @@ package geyser_vfu_reference;
     logic [31:0] mask;
     logic [31:0] live;
     logic [31:0] straddle;
+    logic [41:0] part_line [32];
+    int heads;
     logic [1023:0] data [4];
 
     function void add_line(logic [41:0] line);
@@ -256,6 +258,7 @@ package geyser_vfu_reference;
         end
 
         // Parts in coalescing order
+        part_line[lane] = address[47:6];
         add_line(address[47:6]);
         if (int'(address[5:0]) + element_bytes > 64) begin
           straddle[lane] = 1'b1;
@@ -283,6 +286,27 @@ package geyser_vfu_reference;
             width = 8 * size_bytes;
           end
           data[c][32*lane +: 32] = convert(code, width, number_type);
+        end
+      end
+      count_heads();
+    endfunction
+
+    // Run heads as the specification's coalescing order marks them. When every line has exactly
+    // one head, no pick is ever dropped.
+    function void count_heads();
+      logic repeat_part;
+      heads = 0;
+      for (int lane = 0; lane < 32; lane++) begin
+        if (!live[lane]) begin
+          continue;
+        end
+        repeat_part = lane > 0 && live[lane-1]
+                      && (part_line[lane] == part_line[lane-1]
+                          || (straddle[lane-1] && part_line[lane] == part_line[lane-1] + 42'd1));
+        heads = heads + (repeat_part ? 0 : 1);
+        if (straddle[lane]) begin
+          repeat_part = lane > 0 && straddle[lane-1] && part_line[lane] == part_line[lane-1];
+          heads = heads + (repeat_part ? 0 : 1);
         end
       end
     endfunction

@@ -159,6 +159,10 @@ module geyser_vfu_tb;
     longint last_beat_edge;
     logic fill_pending;
     logic latency_checked;
+    logic issue_checked;
+    int requests_issued;
+    longint first_request_edge;
+    logic fill_between;
   endclass
 
   typedef struct {
@@ -207,6 +211,9 @@ module geyser_vfu_tb;
   logic core_reset_has_acted;
   logic latency_checking;
   int return_latency_max;
+  logic issue_checking;
+  int issuing_fetch;
+  longint issue_fetches_checked;
   longint writebacks_seen;
   longint fetches_completed;
   longint last_progress_edge;
@@ -276,6 +283,7 @@ module geyser_vfu_tb;
     status_model = 0;
     request_waiting = 1'b0;
     first_take_after_reset = -1;
+    issuing_fetch = -1;
   endtask
 
   task automatic take_instruction(operation_t operation);
@@ -333,6 +341,10 @@ module geyser_vfu_tb;
     record.beats_seen = 0;
     record.last_beat_edge = 0;
     record.latency_checked = latency_checking;
+    record.issue_checked = issue_checking && record.requests > 1 && expectation.heads == record.requests;
+    record.requests_issued = 0;
+    record.first_request_edge = 0;
+    record.fill_between = 1'b0;
     foreach (expectation.lines[i]) begin
       data_requests.push_back('{address: {expectation.lines[i], 6'd0}, tag: {1'b0, next_data_tag}, fetch_id: record.id});
       next_data_tag = next_data_tag + 7'd1;
@@ -361,6 +373,9 @@ module geyser_vfu_tb;
       if (fetches.exists(expected.fetch_id)) begin
         fetches[expected.fetch_id].fill_pending = 1'b0;
       end
+      if (issuing_fetch >= 0 && fetches.exists(issuing_fetch)) begin
+        fetches[issuing_fetch].fill_between = 1'b1;
+      end
     end else begin
       if (data_requests.size() == 0) begin
         fail($sformatf("cycle %0d: unexpected data request %h tag %h", cycle, l1req_addr, l1req_tag));
@@ -375,7 +390,33 @@ module geyser_vfu_tb;
         fail($sformatf("cycle %0d: data request of fetch %0d ahead of its descriptor fill", cycle, expected.fetch_id));
       end
       tag_fetch[expected.tag[6:0]] = expected.fetch_id;
+      if (fetches.exists(expected.fetch_id)) begin
+        check_issue_rate(fetches[expected.fetch_id]);
+      end
     end
+  endtask
+
+  // Judge the issue rate of fetches taken with issue_checking set. A fetch in which every line
+  // has one run head issues its requests in consecutive cycles while the L1 is always ready.
+  task automatic check_issue_rate(fetch_record record);
+    int span;
+    if (record.requests_issued == 0) begin
+      record.first_request_edge = cycle;
+    end
+    record.requests_issued = record.requests_issued + 1;
+    issuing_fetch = (record.requests_issued < record.requests) ? record.id : -1;
+    if (!record.issue_checked || record.requests_issued < record.requests) begin
+      return;
+    end
+    span = int'(cycle - record.first_request_edge);
+    if (record.fill_between) begin
+      fail($sformatf("cycle %0d: a fill request came between the requests of fetch %0d, so its issue rate can't be judged",
+                     cycle, record.id));
+    end else if (span != record.requests - 1) begin
+      fail($sformatf("cycle %0d: fetch %0d issued its %0d requests over %0d cycles, expected back to back",
+                     cycle, record.id, record.requests, span + 1));
+    end
+    issue_fetches_checked = issue_fetches_checked + 1;
   endtask
 
   task automatic check_beat();
@@ -989,9 +1030,16 @@ module geyser_vfu_tb;
     op_gap_percent = 0;
     first_id = next_fetch_id;
     stream_start_ns = $realtime;
+    issue_checking = 1'b1;
     vec4_stream(3, WORKLOAD_FETCHES, 32'd0);
     wait_idle(5000);
+    issue_checking = 1'b0;
     stream_end_ns = $realtime;
+    $display("workload: %0d fetches issued their requests back to back", issue_fetches_checked);
+    if (issue_fetches_checked != longint'(WORKLOAD_FETCHES)) begin
+      fail($sformatf("workload: %0d of %0d fetches judged for back-to-back issue", issue_fetches_checked,
+                     WORKLOAD_FETCHES));
+    end
 
     measured = cycles_per_fetch(first_id + WORKLOAD_FETCHES / 4, first_id + 3 * WORKLOAD_FETCHES / 4);
     allowed = 32.0 / real'(vfu_pkg::MERGE_WIDTH);
@@ -1062,6 +1110,7 @@ module geyser_vfu_tb;
     end else begin
       carry_sweep();
       negation_sweep();
+      neighbour_sweep();
     end
     $display("random: %0d fetches checked, return latency up to %0d", fetches_completed, return_latency_max);
     for (int size = 0; size < 4; size++) begin
@@ -1128,6 +1177,241 @@ module geyser_vfu_tb;
     end
     wait_idle(4000);
     $display("random: negation sweep, %0d fetches of signed and snorm codes", fetches_completed - checked_before);
+  endtask
+
+  // Neighbour compares. Runs of lanes on equal and adjacent lines cross carries of every width
+  // of the 42-bit line, inside slices and at slice boundaries, with straddling elements of 8, 12
+  // and 16 bytes. While the L1 is always ready these fetches must issue back to back. Fetches
+  // that repeat a line away from its neighbour come last and are checked for requests and data.
+  localparam int NEIGHBOUR_STREAM_INDEX = 64;
+  localparam int NEIGHBOUR_STREAMS = 43;
+  localparam int NEIGHBOUR_SCATTER_INDEX = 107;
+  localparam int NEIGHBOUR_SCATTERS = 13;
+  localparam int NEIGHBOUR_VARIANTS = 5;
+  localparam int RELATION_FAR = 0;
+  localparam int RELATION_NEXT = 1;
+  localparam int RELATION_SAME = 2;
+
+  fetch_expectation neighbour_probe;
+
+  // A line in [window, window + 2**32) with its lowest width bits set and the next one clear
+  function automatic logic [41:0] line_with_carry(logic [41:0] window, int width);
+    logic [41:0] low;
+    logic [41:0] line;
+    low = (42'd1 << width) - 42'd1;
+    line = window - 42'd1;
+    while (line - window >= 42'h1_0000_0000) begin
+      line = window + 42'($urandom());
+      line = (line & ~((low << 1) | 42'd1)) | low;
+    end
+    return line;
+  endfunction
+
+  // A new line at least four lines away from the lanes below and from the window's centre. Few
+  // lines in the window have a long run of ones, so the width stays below 28.
+  function automatic logic [41:0] far_line(logic [41:0] window, int width, logic [41:0] lines [32], int lane);
+    logic [41:0] line;
+    logic clear;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      line = line_with_carry(window, width);
+      clear = line - (window + 42'h8000_0000) + 42'd4 > 42'd8;
+      for (int below = 0; below < lane; below++) begin
+        clear = clear && line - lines[below] + 42'd4 > 42'd8;
+      end
+      if (clear) begin
+        return line;
+      end
+    end
+    fail($sformatf("neighbour sweep: no free line with %0d low ones", width));
+    return line;
+  endfunction
+
+  function automatic int element_bytes_of(int kind);
+    return (kind == 0) ? 12 : (kind == 1) ? 8 : 16;
+  endfunction
+
+  // Queue a fetch and count it if every line has one run head. A fetch built to have that
+  // property fails the case when it does not.
+  task automatic push_neighbour_fetch(int index, logic [31:0] mask, logic [7:0] dest, logic [11:0] offset,
+                                      logic [1023:0] indices, logic must_hold, inout int expected);
+    instruction_t instruction;
+    logic held;
+    instruction = make_fetch(index, mask, dest, offset);
+    neighbour_probe.build(instruction, indices, read_descriptor(table_base_model, index));
+    held = neighbour_probe.lines.size() > 1 && neighbour_probe.heads == neighbour_probe.lines.size();
+    if (must_hold && !held) begin
+      fail($sformatf("neighbour sweep: fetch on descriptor %0d has %0d heads for %0d lines", index,
+                     neighbour_probe.heads, neighbour_probe.lines.size()));
+    end
+    expected = expected + (held ? 1 : 0);
+    wait_queue_below(4);
+    push_operation(instruction, indices);
+  endtask
+
+  task automatic neighbour_sweep();
+    logic [47:0] boundary;
+    logic [47:0] first_address;
+    logic [47:0] base;
+    logic [41:0] window [NEIGHBOUR_SCATTERS];
+    logic [41:0] target;
+    logic [41:0] lines [32];
+    logic [31:0] stream_start [NEIGHBOUR_STREAMS];
+    logic [11:0] stream_offset [NEIGHBOUR_STREAMS];
+    logic [1023:0] indices;
+    logic [31:0] mask;
+    logic [11:0] offset;
+    logic [31:0] start;
+    int element;
+    int straddle;
+    int lane_at_boundary;
+    int relation;
+    int shift;
+    int target_lane;
+    int width;
+    int far_width;
+    int expected;
+    int index;
+    longint checked_before;
+    longint completed_before;
+    longint start_cycle;
+
+    neighbour_probe = new;
+
+    // Stream descriptors, each with one carry through line bit k at a lane boundary, and the
+    // last through all 42 bits (line 0 after the highest line)
+    for (int k = 0; k < NEIGHBOUR_STREAMS; k++) begin
+      element = element_bytes_of(k % 3);
+      if (k == 42) begin
+        boundary = 48'd0;
+      end else begin
+        boundary = ({$urandom(), $urandom()} & ~((48'd2 << (k + 6)) - 48'd1)) | (48'd1 << (k + 6));
+      end
+      straddle = 4 * (1 + k % (element / 4 - 1));
+      lane_at_boundary = (7 * k) % 31;
+      first_address = boundary - 48'(straddle) - 48'(lane_at_boundary * element);
+      stream_start[k] = 32'($urandom_range(4095));
+      stream_offset[k] = 12'(4 * $urandom_range(255));
+      base = first_address - 48'(stream_start[k]) * 48'(element) - 48'(stream_offset[k]);
+      write_descriptor(table_base_model, NEIGHBOUR_STREAM_INDEX + k,
+                       make_descriptor(base, 32'hFFFF_FFFF, 16'(element), 2, 4, element / 4));
+    end
+
+    // Scattered descriptors of stride 64, where a lane's line is the window plus its index. The
+    // window is centred on a line whose lowest 29 to 41 bits are set, or on the highest line.
+    for (int d = 0; d < NEIGHBOUR_SCATTERS; d++) begin
+      width = 29 + d;
+      if (width == 42) begin
+        target = '1;
+      end else begin
+        target = (42'({$urandom(), $urandom()}) & ~((42'd2 << width) - 42'd1)) | ((42'd1 << width) - 42'd1);
+      end
+      window[d] = target - 42'h8000_0000;
+      write_descriptor(table_base_model, NEIGHBOUR_SCATTER_INDEX + d,
+                       make_descriptor({window[d], 6'd0}, 32'hFFFF_FFFF, 16'd64, 2, 4, element_bytes_of(d % 3) / 4));
+    end
+
+    // Warm every entry, so that no fill comes between the requests of a fetch
+    push_invalidate();
+    for (index = NEIGHBOUR_STREAM_INDEX; index < NEIGHBOUR_SCATTER_INDEX + NEIGHBOUR_SCATTERS; index++) begin
+      wait_queue_below(4);
+      push_operation(make_fetch(index, 32'd0, 8'd0, 12'd0), consecutive_indices(32'd0, 1));
+    end
+    wait_idle(4000);
+    set_l1(2, 2, 100, 1'b0);
+    issue_checking = 1'b1;
+    checked_before = issue_fetches_checked;
+    completed_before = fetches_completed;
+    start_cycle = cycle;
+    expected = 0;
+
+    // Consecutive records across each carry
+    for (int k = 0; k < NEIGHBOUR_STREAMS; k++) begin
+      push_neighbour_fetch(NEIGHBOUR_STREAM_INDEX + k, 32'hFFFF_FFFF, 8'(k), stream_offset[k],
+                           consecutive_indices(stream_start[k], 1), 1'b1, expected);
+    end
+
+    // Scattered lanes in a repeating pattern of a new line, the next line, the same line and
+    // the next line again. Each variant shifts the pattern by a lane, and one lane per fetch
+    // starts on the window's centre, so that its upper neighbour crosses the long carry. The
+    // last variant does not straddle, so the next line there is no repeat.
+    far_width = 0;
+    for (int d = 0; d < NEIGHBOUR_SCATTERS; d++) begin
+      element = element_bytes_of(d % 3);
+      for (int variant = 0; variant < NEIGHBOUR_VARIANTS; variant++) begin
+        shift = (variant == 4) ? 1 : variant;
+        case (variant)
+          0: target_lane = 0;
+          1, 4: target_lane = 4 * (d % 7) + 3;
+          2: target_lane = 2;
+          default: target_lane = 1;
+        endcase
+        if (variant == 4) begin
+          offset = 12'(64 - element);
+        end else begin
+          offset = 12'(64 - 4 * (1 + variant % (element / 4 - 1)));
+        end
+        mask = 32'hFFFF_FFFF;
+        for (int lane = 0; lane < 32; lane++) begin
+          if (lane == 0 || (lane + shift) % 4 == 0) begin
+            relation = RELATION_FAR;
+          end else if ((lane + shift) % 4 == 2) begin
+            relation = RELATION_SAME;
+          end else begin
+            relation = RELATION_NEXT;
+          end
+          case (relation)
+            RELATION_FAR: begin
+              if (lane == target_lane) begin
+                lines[lane] = window[d] + 42'h8000_0000;
+              end else begin
+                lines[lane] = far_line(window[d], far_width, lines, lane);
+                far_width = (far_width + 1) % 28;
+              end
+              // Mask some lanes below a next-line lane, which is then a head
+              if (variant == 2 && lane % 8 == 6) begin
+                mask[lane] = 1'b0;
+              end
+            end
+            RELATION_NEXT: lines[lane] = lines[lane - 1] + 42'd1;
+            default: lines[lane] = lines[lane - 1];
+          endcase
+          indices[32*lane +: 32] = 32'(lines[lane] - window[d]);
+        end
+        push_neighbour_fetch(NEIGHBOUR_SCATTER_INDEX + d, mask, 8'(8 * variant), offset, indices, 1'b1, expected);
+      end
+    end
+
+    // Lines repeated away from their neighbours: A and B in runs of four lanes, three lanes to
+    // a line with the middle one masked, A and B alternating, descending lines, and every
+    // fourth lane back on the line three lanes below
+    for (int pattern = 0; pattern < 10; pattern++) begin
+      index = NEIGHBOUR_SCATTER_INDEX + pattern % 3;
+      start = 32'($urandom_range(32'h4000_0000));
+      mask = 32'hFFFF_FFFF;
+      for (int lane = 0; lane < 32; lane++) begin
+        case (pattern % 5)
+          0: indices[32*lane +: 32] = (lane < 16) ? start + 32'(7 * ((lane / 4) % 2)) : start + 32'(100 + lane);
+          1: begin
+            indices[32*lane +: 32] = start + 32'(2 * (lane / 3));
+            mask[lane] = (lane % 3) != 1;
+          end
+          2: indices[32*lane +: 32] = start + 32'(5 * (lane % 2));
+          3: indices[32*lane +: 32] = start + 32'(31 - lane);
+          default: indices[32*lane +: 32] = start + 32'(3 * ((lane % 4 == 3) ? lane - 3 : lane));
+        endcase
+      end
+      push_neighbour_fetch(index, mask, 8'(pattern), (pattern < 5) ? 12'd0 : 12'd60, indices, 1'b0, expected);
+    end
+
+    wait_idle(6000);
+    issue_checking = 1'b0;
+    set_l1(2, 30, 80, 1'b0);
+    $display("random: neighbour sweep, %0d fetches in %0d cycles, %0d of them held to back-to-back issue",
+             fetches_completed - completed_before, cycle - start_cycle, issue_fetches_checked - checked_before);
+    if (issue_fetches_checked - checked_before != longint'(expected)) begin
+      fail($sformatf("neighbour sweep: %0d fetches judged for back-to-back issue, expected %0d",
+                     issue_fetches_checked - checked_before, expected));
+    end
   endtask
 
   // Streams that the credit limit holds back, zero-request fetches and a divergent scalar fetch
@@ -2001,6 +2285,8 @@ module geyser_vfu_tb;
     core_reset_has_acted = 1'b0;
     latency_checking = 1'b1;
     return_latency_max = 0;
+    issue_checking = 1'b0;
+    issue_fetches_checked = 0;
     writebacks_seen = 0;
     fetches_completed = 0;
     instructions_taken = 0;
