@@ -550,6 +550,8 @@ outputs come from registers at its edge.
 A queue write (``beat_valid`` without bypass) and a queue read (``merge_valid``
 without bypass) in one cycle must fall in different banks (slot bit 0). The
 top's merge sequencer never sends both into one bank: the write wins and the
-read waits a cycle. ``beat_fill`` and ``disp_valid`` never meet in one cycle,
+read waits a cycle. At a merge width of 2 the slice repeats each merge
+command by itself in the next cycle, so ``merge_valid`` is never high in two
+consecutive cycles. ``beat_fill`` and ``disp_valid`` never meet in one cycle,
 because the front end dispatches nothing while a fill is in flight. The
 specification gives the latency from each slice input to its effect.

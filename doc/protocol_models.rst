@@ -12,7 +12,9 @@ You run them with ``make model``. Each model is turned into C by ``rumur``
 with four threads, compiled with ``cc -O2 -mcx16`` and run with a limit of
 300 s. The logs are written to ``build/model/``. The target fails if a model
 reports an error, gives no verdict or reaches the time limit. It is not part
-of CI.
+of CI. The return pipeline model is checked twice: as written, at a merge
+width M of 4, and as ``return_pipeline_m2`` from a copy in ``build/model/``
+in which the make rule sets the constant ``MERGE_WIDTH`` to 2.
 
 Credit rule
 -----------
@@ -143,8 +145,51 @@ Fetches with fewer beats than components hold their credits until
 beats to arrive.
 
 A consequence is that every data beat that arrives in order bypasses the
-return queue. The queue, its presence bits and the bank arbitration between
-a write and a read are used only after a beat has broken the order rule.
+return queue at M = 4. The queue, its presence bits and the bank arbitration
+between a write and a read are used only after a beat has broken the order
+rule.
+
+Merge at M = 2
+~~~~~~~~~~~~~~
+
+At M = 2 every data beat holds the merge for two cycles, while the L1 can
+send a beat every cycle. The rule then has one more test for a data record
+and a different booking for a last record. Let *n* be the number of credited
+beats still owed after the beat in the L1 return input register, and *f*
+the number of cycles from the current one until the merge can start a new
+beat. *f* is the sum of the terms that apply:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - merge state in cycle *t*
+     - term
+   * - a second merge cycle is in progress
+     - 1
+   * - a beat waits in the queue at the read pointer
+     - 2
+   * - a data beat is in the L1 return input register
+     - 2
+
+In the worst train the new beat merges *D* cycles after its arrival, with
+*D* = max(0, *f* - 2) when *n* is 0 and *D* = max(0, *f* - 1) + *n*
+otherwise. A data record passes the merge test only if *D* is at most 1.
+When nothing is owed this means *f* at most 3. Otherwise it means *n* = 1,
+no beat waiting in the queue and, to keep the test short, an empty input
+register. A last record that is granted loads ``backlog`` with
+max(*W'*, *D* + 1) + *C*, because its fetch is booked after the second merge
+cycle. In step 1 the predicted figures are also used while a second merge
+cycle is in progress or a beat waits in the queue, since the fetch that such
+a beat ends is not yet booked on the port.
+
+*n* and *f* are taken from the actual state in every cycle, so the test
+needs no predicted figure and stays safe while the L1 holds beats. With a
+fill counted in *n* it is pessimistic by up to a cycle. A beat delayed by one cycle is read from the queue while
+the next beat, if any, is written to the other bank, so the read never
+waits. A delay of two cycles would let the read and the write meet in one
+bank, which is why the test stops at one. A coalesced vec4 FP32 stream is
+held back only by the merge test, and runs at 16 cycles a fetch.
 
 Message model
 -------------
@@ -236,11 +281,13 @@ decided before cycle *d*.
 The merge sequencer is the one of the specification (presence bits, read
 pointer, bypass, queue write, queue read when the bank is not being written,
 merge into buffer fetch[0]). It applies the staging condition to a queue
-read as well as to the bypass, for which the specification states it. The
-writeback port starts the oldest fetch once
-its last beat has merged, or at once in its turn for a zero-request fetch,
-and issues its components in consecutive cycles. The credit logic is the
-rule above.
+read as well as to the bypass, for which the specification states it. At
+M = 2 the cycle after each merge is its second merge cycle, in which no
+merge is decided and an arriving beat is written to the queue, and the fetch
+counts as merged only at the end of it. The writeback port starts the oldest
+fetch once its last beat has merged, or at once in its turn for a
+zero-request fetch, and issues its components in consecutive cycles. The
+credit logic is the rule above.
 
 The L1 may send the oldest owed beat in any cycle in which it holds a credit
 granted at an earlier edge, provided its request was taken at least two
@@ -287,8 +334,8 @@ nothing is in flight, since they are not read then.
      - no fetch waits more than 3 cycles from the arrival of its last beat
        to its first writeback command
    * - merge
-     - every data beat merges in its arrival cycle, and merges follow fetch
-       order
+     - every data beat merges in its arrival cycle, or at M = 2 from the
+       queue in the next cycle, and merges follow fetch order
    * - staging
      - when a fetch's component is converted, its staging buffer still
        holds that fetch's data
@@ -298,22 +345,23 @@ nothing is in flight, since they are not read then.
      - the L1 never holds more than the cap
    * - vec4 stream
      - while every fetch so far has been a vec4 FP32 fetch and no fill has
-       been sent, no credit is refused
+       been sent, no credit is refused at M = 4, and at M = 2 none is
+       refused by any test but the merge test
    * - no deadlock
      - from every state, a state with no fetch and nothing owed can be
        reached (liveness), and no state is stuck
 
-The model leaves out beats that break the order rule, so the queue read and
-the bank conflict are modelled but never reached. It covers only M = 4, in
-which every beat merges in one cycle, and fetches of 3 to 7 beats are not
-modelled. It has 8 tags and 3 fetches in flight instead of 128 and 16, and it
-credits a record from the cycle after the L1 takes the request, one cycle
-later than the RTL may.
+The model leaves out beats that break the order rule, so the bank conflict
+is modelled but never reached, and the queue read is reached only at M = 2.
+It does not model fetches of 3 to 7 beats. It has 8 tags and 3 fetches in
+flight instead of 128 and 16, and it credits a record from the cycle after
+the L1 takes the request, one cycle later than the RTL may.
 
 Results
 -------
 
-The runs below were made with ``make model`` on four threads.
+The runs below were made with ``make model`` on four threads, while a flow
+run shared the machine. The M = 2 model is the closest to the 300 s limit.
 
 .. list-table::
    :header-rows: 1
@@ -327,17 +375,24 @@ The runs below were made with ``make model`` on four threads.
    * - return_messages
      - 3,850,252
      - 14,365,196
-     - 35 s
+     - 41 s
      - no error
    * - return_pipeline
      - 3,892,118
      - 14,135,906
-     - 171 s
+     - 224 s
+     - no error
+   * - return_pipeline_m2
+     - 4,508,666
+     - 15,131,956
+     - 263 s
      - no error
 
 With the rule above, the return pipeline meets the 11-cycle bound for every
-arrival train, merges every beat on arrival, never overwrites staging, does
-not deadlock and never holds back a vec4 FP32 stream. The message model
+arrival train at both merge widths, merges every beat on arrival (at M = 2
+on arrival or in the next cycle), never overwrites staging and does not
+deadlock. It never holds back a vec4 FP32 stream at M = 4, and at M = 2 only
+the merge test does. The message model
 finds no ownership, data, order or credit error across resets.
 
 To show that each condition of the rule is needed, the pipeline model was
@@ -378,6 +433,16 @@ zero-request fetch from the fetch table when the credit logic reached it.
 Two zero-request fetches of one component followed by a fill request showed
 that the second fetch can retire before its record is reached (S7), so the
 record now carries *C*.
+
+At M = 2 three changes were tried in the same way, and each gave a
+counterexample. Passing a data record with up to two beats owed, with no
+other merge condition, left a beat waiting in the queue for more than a
+cycle. Booking a delayed last beat as if it had merged on arrival, from
+*D* + 1 = 1, gave a first writeback 12 cycles after the beat. Booking it as
+at M = 4, with no cycle for the second merge, also left a beat waiting in
+the queue for more than a cycle. The testbench has no directed scenario for
+these, and at M = 2 its runs with in-order returns assert the bound on every
+fetch.
 
 Testbench scenarios
 -------------------

@@ -192,6 +192,11 @@ and sampled outside at edge 9: the return path length P is 8 cycles, and
 three cycles are left for a wait at the writeback port. The forward path from
 the operand port to the L1 request has no latency limit.
 
+At a merge width M of 2, staging is written in two cycles, edges 5 and 6, so
+the first writeback of a beat that merges with no wait is sampled at edge 10.
+The credit limit counts that cycle as a wait at the writeback port, so P and
+the slack keep their values.
+
 Merge sequencer
 ---------------
 
@@ -220,9 +225,20 @@ and a zero-request fetch holds its buffer until its last component too. The
 merge sequencer applies that condition to a queue read as well as to a
 bypass.
 
+At M = 2 every beat takes two merge cycles. In the first, the sequencer
+decides as above and the slices place element dwords 0 and 1 of each lane.
+In the second, the sequencer decides no merge, and each slice repeats the
+command by itself with its merge input register held, placing dwords 2 and
+3. The read pointer moves on after the first cycle, and the fetch counts as
+merged after the second. A beat that arrives during a second cycle cannot
+bypass, so it is written to the queue and read in the next cycle.
+
 With in-order returns the credit limit lets every data beat merge on
-arrival, so every beat bypasses the queue. Queue writes, presence bits and
-bank conflicts come into play only after a beat out of order, and the
+arrival at M = 4, so every beat bypasses the queue. At M = 2 a beat merges
+on arrival, or from the queue in the cycle after it when it arrives during
+the second merge cycle of the beat before. The next beat then falls in the
+other bank, so the read never waits. Longer waits in the queue and bank
+conflicts come into play only after a beat out of order, and the
 testbench's reordered-return run is what exercises them.
 
 Credit limit
@@ -255,14 +271,28 @@ uses one arrival cycle and nothing else. The counters and conditions are
 given in full in *Geyser-VFU protocol models*, Credit rule.
 
 Since a later arrival can only shorten every wait, a credit that was safe
-when granted stays safe. A coalesced vec4 FP32 stream (8 beats, 4
-components) is never held back: its backlog returns to zero before the next
-fetch ends. Fetches with fewer beats than components are held to what the
-writeback port can take, and the more so the longer the L1's latency, because
-their credits wait for beats to arrive.
+when granted stays safe. At M = 4 a coalesced vec4 FP32 stream (8 beats, 4
+components) is never held back, because its backlog returns to zero before
+the next fetch ends. Fetches with fewer beats than components are held to
+what the writeback port can take, and the more so the longer the L1's
+latency, because their credits wait for beats to arrive.
 
-The limit was checked in the Murphi model of the return pipeline, which
-covers arrival trains at the smallest size at which requests collide.
+At M = 2 the worst train must also fit the merge, which takes two cycles for
+every data beat while the beats can arrive one a cycle. A data credit is
+granted only if its beat, arriving right after the owed ones, merges at most
+one cycle after its arrival. The logic finds that delay *D* from the merge
+state (a second merge cycle in progress, a beat waiting in the queue, a data
+beat in the L1 return input register) and the number of beats still owed.
+These follow the L1 as it holds or sends beats, so the delay is not a
+predicted figure. It allows at most one owed beat when a credit is granted.
+A fetch that such a beat ends books the writeback port from *D* + 1 cycles
+after the beat's arrival, since its second merge cycle comes first. A
+coalesced vec4 FP32 stream then runs at one beat every two cycles, or 16
+cycles a fetch.
+
+The limit was checked at both merge widths in the Murphi model of the return
+pipeline, which covers arrival trains at the smallest size at which requests
+collide.
 
 Front end and descriptor cache
 ------------------------------
@@ -396,11 +426,11 @@ Sizes and margins
      - 16 entries
      - 128 beats of vec4 FP32 in flight
    * - merge width M
-     - 4 dwords a cycle
-     - set after the first synthesis; see the run records
+     - 4 dwords a cycle, or 2
+     - ``MERGE_WIDTH``, set after synthesis; see the run records
    * - vec4 FP32 fetch at one beat a cycle
-     - 8 cycles
-     - 8 beats, each merged in one cycle at M = 4
+     - 8 cycles at M = 4, 16 at M = 2
+     - 8 beats, each merged in 4 / M cycles
    * - credits held by the L1
      - 128 at most
      - one per issued request still owed

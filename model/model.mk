@@ -1,6 +1,6 @@
 # Protocol models
 
-MODEL_NAMES := return_messages return_pipeline
+MODEL_NAMES := return_messages return_pipeline return_pipeline_m2
 MODEL_OUT := build/model
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
@@ -9,7 +9,13 @@ MODEL_SECONDS := 300
 
 model: $(MODEL_NAMES:%=model-%)
 
-$(MODEL_NAMES:%=model-%): model-%: model/%.m
+# Check the return pipeline at M = 2 from a copy with the constant changed
+$(MODEL_OUT)/return_pipeline_m2.m: model/return_pipeline.m
+	@mkdir -p $(MODEL_OUT)
+	sed 's/^  MERGE_WIDTH: 4;/  MERGE_WIDTH: 2;/' $< > $@
+	@grep -q "^  MERGE_WIDTH: 2;" $@ || { echo "model: MERGE_WIDTH not found in $<"; exit 1; }
+
+$(MODEL_NAMES:%=model-%): model-%:
 	@mkdir -p $(MODEL_OUT)
 	@echo "model: generating the $* verifier"
 	rumur --threads $(MODEL_THREADS) --output $(MODEL_OUT)/$*.c $<
@@ -21,3 +27,7 @@ $(MODEL_NAMES:%=model-%): model-%: model/%.m
 	  { tail -n 60 $(MODEL_OUT)/$*.log; echo; echo "model: $* FAILED (no verdict)"; exit 1; }
 	@grep "states," $(MODEL_OUT)/$*.log
 	@echo "model: $* passed"
+
+model-return_messages: model/return_messages.m
+model-return_pipeline: model/return_pipeline.m
+model-return_pipeline_m2: $(MODEL_OUT)/return_pipeline_m2.m

@@ -1,6 +1,9 @@
 -- Geyser-VFU return pipeline
 
 const
+  -- merge width M: 4, or 2 for two merge cycles a beat
+  MERGE_WIDTH: 4;
+  HALVES: 4 / MERGE_WIDTH;
   TAGS: 8;
   ENTRIES: 3;
   SLACK: 3;
@@ -78,6 +81,10 @@ var
   read_pointer: tag_t;
   staging: array [parity_t] of entry_t;
   beat: beat_t;
+
+  -- second merge cycle of the beat merged in the last cycle, at M = 2
+  half_pending: boolean;
+  half_entry: entry_t;
 
   -- writeback bookings
   book_entry: entry_t;
@@ -225,12 +232,26 @@ begin
   e := slots[m].fetch;
   assert e = oldest_unmerged() "merge out of fetch order";
   staging[fetches[e].parity] := e;
-  fetches[e].merged := fetches[e].merged + 1;
   slots[m].owned := false;
   slots[m].present := false;
   undefine slots[m].last;
   undefine slots[m].fetch;
   read_pointer := (read_pointer + 1) % TAGS;
+  if HALVES = 1 then
+    fetches[e].merged := fetches[e].merged + 1;
+    book();
+  else
+    half_pending := true;
+    half_entry := e;
+  end;
+end;
+
+-- Place element dwords 2 and 3 of the beat merged in the last cycle
+procedure merge_second_half();
+begin
+  fetches[half_entry].merged := fetches[half_entry].merged + 1;
+  half_pending := false;
+  undefine half_entry;
   book();
 end;
 
@@ -286,6 +307,9 @@ begin
     end;
     issue_entry := (issue_entry + ENTRIES - entry_shift) % ENTRIES;
     book_entry := (book_entry + ENTRIES - entry_shift) % ENTRIES;
+    if half_pending then
+      half_entry := (half_entry + ENTRIES - entry_shift) % ENTRIES;
+    end;
     head := 0;
   end;
 
@@ -321,9 +345,25 @@ var
   write: boolean;
   read: boolean;
   h: entry_t;
+  queued: boolean;
+  data_in: boolean;
+  merge_pass: boolean;
+  delayed: boolean;
+  floor: figure_t;
+  second: boolean;
 begin
+  -- the merge state at the start of the cycle
+  queued := slots[read_pointer].present;
+  data_in := beat.valid & !beat.fill;
+  second := half_pending;
+  for t: tag_t do
+    if slots[t].present then
+      assert HALVES = 2 & t = read_pointer & !second "beat waits in the queue";
+    end;
+  end;
+
   -- choose the base figures
-  if owed > 0 | beat.valid then
+  if owed > 0 | beat.valid | second | queued then
     base_backlog := backlog;
     base_wait := buffer_wait;
   else
@@ -338,6 +378,25 @@ begin
   aged_backlog := age(base_backlog, gap);
   for q: parity_t do
     aged_wait[q] := age(base_wait[q], gap);
+  end;
+
+  -- merge delay of the new beat in the worst train, at M = 2 at most one cycle
+  if HALVES = 1 then
+    merge_pass := true;
+    floor := 0;
+  else
+    if owed > 0 then
+      merge_pass := owed = 1 & !beat.valid & !queued;
+      delayed := true;
+    else
+      merge_pass := !(queued & data_in);
+      delayed := second & (queued | data_in);
+    end;
+    if delayed then
+      floor := 2;
+    else
+      floor := 1;
+    end;
   end;
 
   -- decide the credit for the oldest record
@@ -355,17 +414,24 @@ begin
       p := records[0].parity;
       first := records[0].first;
       last := records[0].last;
-      if owed < CREDITS & (!first | aged_wait[p] = 0) & (!last | aged_backlog <= SLACK) then
+      if owed < CREDITS & (!first | aged_wait[p] = 0) & (!last | aged_backlog <= SLACK) & merge_pass then
         grant := true;
         backlog := aged_backlog;
         buffer_wait := aged_wait;
         if last then
-          backlog := aged_backlog + records[0].comps;
+          if aged_backlog > floor then
+            backlog := aged_backlog + records[0].comps;
+          else
+            backlog := floor + records[0].comps;
+          end;
           buffer_wait[p] := backlog;
         end;
         pop_record();
-      else
+      elsif HALVES = 1 then
         assert !pure "vec4 stream held back";
+      else
+        assert !pure | (!merge_pass & owed < CREDITS & (!first | aged_wait[p] = 0) & (!last | aged_backlog <= SLACK))
+          "vec4 stream held back by more than the merge";
       end;
     case RECORD_ZERO:
       p := records[0].parity;
@@ -377,7 +443,10 @@ begin
     end;
   end;
 
-  -- merge sequencer
+  -- merge sequencer; at M = 2 the cycle after a merge only finishes it
+  if second then
+    merge_second_half();
+  end;
   bypass := false;
   write := false;
   read := false;
@@ -390,18 +459,19 @@ begin
     else
       k := beat.tag;
       assert slots[k].owned & !slots[k].present "beat for a slot that is not waiting";
-      if k = read_pointer & buffer_free(slots[k].fetch) then
+      if !second & k = read_pointer & buffer_free(slots[k].fetch) then
         bypass := true;
       else
         write := true;
       end;
     end;
   end;
-  if !bypass & slots[read_pointer].present then
+  if !second & !bypass & slots[read_pointer].present then
     if buffer_free(slots[read_pointer].fetch) & !(write & k % 2 = read_pointer % 2) then
       read := true;
     end;
   end;
+  assert !queued | read "queued beat not merged in the cycle after its arrival";
   if write then
     slots[k].present := true;
   end;
@@ -504,7 +574,7 @@ begin
   end;
 
   -- drop the predicted figures while nothing is in flight
-  if owed = 0 & !beat.valid then
+  if owed = 0 & !beat.valid & !half_pending & !slots[read_pointer].present then
     undefine backlog;
     undefine buffer_wait;
   end;
@@ -531,6 +601,8 @@ begin
     undefine slots[t].fetch;
   end;
   read_pointer := 0;
+  half_pending := false;
+  undefine half_entry;
   for q: parity_t do
     undefine staging[q];
     buffer_left[q] := 0;
@@ -599,8 +671,8 @@ ruleset send: boolean; issue: 0..2 do
   end;
 end;
 
-invariant "every beat merges on arrival"
-  forall t: tag_t do !slots[t].present end;
+invariant "every beat merges on arrival, or at M = 2 in the next cycle"
+  forall t: tag_t do !slots[t].present | (HALVES = 2 & t = read_pointer & !half_pending) end;
 
 invariant "credits held by the L1 within the cap"
   l1_credits <= owed & owed <= CREDITS;

@@ -3,7 +3,7 @@ Geyser-VFU runs
 
 Each run that decided something has a record beside this page. Figures are
 at the slow corner (SS, 0.63 V, 100 C) with the SDC's 5% derates and 30 ps
-setup uncertainty. Placement runs (R1 to R9 and R11) have ideal clocks. R10 has
+setup uncertainty. Placement runs (all but R10) have ideal clocks. R10 has
 the clocks propagated through the built tree, and hold at the slow and the
 fast corner (FF), both on the placement estimate. Areas are standard-cell area
 without macros.
@@ -144,6 +144,17 @@ without macros.
      - not run
      - top 5,721, slice 11,398 at synthesis
      - `R11 <R11_both_levels_with_route_flow.rst>`_
+   * - R12
+     - both
+     - bade510, M = 2
+     - detailed placement
+     - top -42.6, slice +56.3
+     - top -0.44
+     - not run
+     - not run
+     - not run
+     - top 5,727, slice 11,241 at synthesis
+     - `R12 <R12_merge_width_two.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -153,4 +164,5 @@ on a clean checkout of its commit with six threads, the others with four.
 R9 ran in the working tree of its commit, with four threads. R10 ran on the
 slice RTL of fbba900 (before the neighbour compares) with the clock tree and
 route stages under development, with eight threads. R11 ran the flow of
-commit 99aa704 in its working tree, with four threads.
+commit 99aa704 in its working tree, with four threads. R12 ran the tree of
+bade510 with the merge-width parameter and MERGE_WIDTH set to 2.

@@ -6,6 +6,7 @@ module vfu_merge_lane
   input  logic            reset,
   input  logic            scan_en,
   input  logic            merge,
+  input  logic            half,
   input  logic [6:0]      slot,
   input  logic [1:0][6:0] tag,
   input  logic [5:0]      line_offset,
@@ -19,22 +20,33 @@ module vfu_merge_lane
 );
 
   localparam int CHOICES = BEAT_DWORDS / MERGE_WIDTH;
+  localparam int PORT_BITS = $clog2(MERGE_WIDTH);
+  localparam int GROUP_BITS = 4 - PORT_BITS;
 
   logic [3:0]                          last_byte;
+  logic [3:0]                          first_dword;
   logic [3:0]                          write_next;
   logic [MERGE_WIDTH-1:0][CHOICES-1:0] select_next;
-  logic [3:0]                          rotation_next;
+  logic [MERGE_WIDTH-1:0]              rotation_next;
   logic [3:0]                          dword_write;
   logic [MERGE_WIDTH-1:0][CHOICES-1:0] slot_select;
-  logic [3:0]                          rotation;
+  logic [MERGE_WIDTH-1:0]              rotation;
   logic [3:0]                          byte_offset;
   logic [MERGE_WIDTH-1:0][31:0]        placed;
-  logic [3:0][31:0]                    ordered;
+  logic [MERGE_WIDTH-1:0][31:0]        ordered;
   logic [1:0][3:0][31:0]               staging;
   logic [1:0][3:0]                     staged_offset;
 
   // Find the element's last byte within its four dwords
   assign last_byte = {2'b00, line_offset[1:0]} + element_last;
+
+  // Find the beat dword of the first element dword placed in this cycle.
+  // At M = 2 the second half places element dwords 2 and 3.
+  if (MERGE_WIDTH == 4) begin : g_whole_first
+    assign first_dword = line_offset[5:2];
+  end else begin : g_half_first
+    assign first_dword = line_offset[5:2] + (half ? 4'(MERGE_WIDTH) : 4'd0);
+  end
 
   // Find the element dwords whose part came in this beat
   for (genvar k = 0; k < 4; k++) begin : g_dword
@@ -44,6 +56,7 @@ module vfu_merge_lane
     logic second_part;
     logic covered;
     logic touched;
+    logic this_half;
 
     assign second_part = ({1'b0, line_offset[5:2]} + STEP) >= 5'd16;
     assign covered = second_part ? (tag[1] == slot) : (tag[0] == slot);
@@ -54,29 +67,35 @@ module vfu_merge_lane
       assign touched = last_byte >= FIRST_BYTE;
     end
 
-    assign write_next[k] = merge & live & touched & covered;
+    if (MERGE_WIDTH == 4) begin : g_whole
+      assign this_half = 1'b1;
+    end else begin : g_half
+      assign this_half = half == (k >= MERGE_WIDTH);
+    end
+
+    assign write_next[k] = merge & live & touched & covered & this_half;
   end
 
   // Crossbar port j takes the element dword that sits in beat dword j
-  // modulo four, so each port picks from only four beat dwords. A rotation
-  // by address bits 3:2 then puts the dwords in element order.
+  // modulo M, so each port picks from only 16 / M beat dwords. A rotation
+  // by the low bits of the first dword then puts the dwords in element order.
   for (genvar j = 0; j < MERGE_WIDTH; j++) begin : g_port
-    localparam logic [1:0] PORT = j;
+    localparam logic [PORT_BITS-1:0] PORT = j;
 
-    logic       wrap;
-    logic [1:0] group;
+    logic                  wrap;
+    logic [GROUP_BITS-1:0] group;
 
-    if (j == 3) begin : g_no_wrap
+    if (j == MERGE_WIDTH - 1) begin : g_no_wrap
       assign wrap = 1'b0;
     end else begin : g_wrap
-      assign wrap = line_offset[3:2] > PORT;
+      assign wrap = first_dword[PORT_BITS-1:0] > PORT;
     end
 
-    assign group = line_offset[5:4] + {1'b0, wrap};
+    assign group = first_dword[3:PORT_BITS] + GROUP_BITS'(wrap);
     assign select_next[j] = CHOICES'(1) << group;
   end
 
-  assign rotation_next = 4'b0001 << line_offset[3:2];
+  assign rotation_next = MERGE_WIDTH'(1) << first_dword[PORT_BITS-1:0];
 
   // Register the dword enables and the selects
   always_ff @(posedge clk) begin
@@ -96,16 +115,16 @@ module vfu_merge_lane
     .dwords (placed)
   );
 
-  for (genvar k = 0; k < 4; k++) begin : g_order
-    logic [3:0][31:0] candidates;
+  for (genvar k = 0; k < MERGE_WIDTH; k++) begin : g_order
+    logic [MERGE_WIDTH-1:0][31:0] candidates;
 
-    for (genvar d = 0; d < 4; d++) begin : g_candidate
-      assign candidates[d] = placed[(d + k) % 4];
+    for (genvar d = 0; d < MERGE_WIDTH; d++) begin : g_candidate
+      assign candidates[d] = placed[(d + k) % MERGE_WIDTH];
     end
 
     vfu_onehot_mux #(
       .WIDTH (32),
-      .COUNT (4)
+      .COUNT (MERGE_WIDTH)
     ) u_rotate (
       .data   (candidates),
       .select (rotation),
@@ -129,7 +148,7 @@ module vfu_merge_lane
       );
 
       always_ff @(posedge staging_clk) begin
-        staged <= ordered[k];
+        staged <= ordered[k % MERGE_WIDTH];
       end
 
       assign staging[b][k] = staged;

@@ -377,6 +377,8 @@ module vfu_slice
   logic                          queue_read;
   logic                          queue_bypass;
   logic                          merge1_valid;
+  logic                          merge1_half;
+  logic                          merge1_hold;
   logic [2:0]                    merge1_source;
   logic [6:0]                    merge1_slot;
   logic                          merge1_buffer;
@@ -396,18 +398,42 @@ module vfu_slice
   assign queue_write = beat_valid_q & !queue_bypass;
   assign queue_read = merge_valid_q & !merge_bypass_q;
 
+  // Run the second half of each merge at M = 2. The sequencer sends no
+  // command in the cycle after a merge, so the slice repeats the command
+  // itself, and the merge input register holds its beat because no source
+  // is selected for the second half.
+  if (MERGE_WIDTH == 4) begin : g_whole_merge
+    assign merge1_half = 1'b0;
+    assign merge1_hold = 1'b0;
+  end else begin : g_half_merge
+    logic second;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        second <= 1'b0;
+      end else begin
+        second <= merge1_hold;
+      end
+    end
+
+    assign merge1_half = second;
+    assign merge1_hold = merge1_valid & !second;
+  end
+
   // Carry the merge command to the tag compare and the crossbar
   always_ff @(posedge clk) begin
     if (reset) begin
       merge1_valid <= 1'b0;
       merge1_source <= '0;
     end else begin
-      merge1_valid <= merge_valid_q;
+      merge1_valid <= merge_valid_q | merge1_hold;
       merge1_source <= {queue_bypass, queue_read & merge_slot_q[0], queue_read & !merge_slot_q[0]};
     end
-    merge1_slot <= merge_slot_q;
-    merge1_select <= FETCHES'(1) << merge_fetch_q;
-    merge1_buffer <= merge_fetch_q[0];
+    if (!merge1_hold) begin
+      merge1_slot <= merge_slot_q;
+      merge1_select <= FETCHES'(1) << merge_fetch_q;
+      merge1_buffer <= merge_fetch_q[0];
+    end
     merge2_buffer <= merge1_buffer;
     merge2_size <= merge_size;
     merge2_type <= merge_type;
@@ -456,6 +482,7 @@ module vfu_slice
       .reset          (reset),
       .scan_en        (scan_en),
       .merge          (merge1_valid),
+      .half           (merge1_half),
       .slot           (merge1_slot),
       .tag            (merge_tag[l]),
       .line_offset    (merge_offset[l]),

@@ -121,6 +121,8 @@ module geyser_vfu
   logic                          fill_owed;
   logic [7:0]                    issue_pointer;
   logic [7:0]                    read_pointer;
+  logic                          merge_second;
+  logic                          merge_queued;
   logic [7:0]                    walk_pointer;
   logic [6:0]                    table_slot;
   logic [FETCH_BITS-1:0]         table_fetch;
@@ -321,6 +323,8 @@ module geyser_vfu
     .issue_pointer  (issue_pointer),
     .l1req_valid    (l1req_valid),
     .read_pointer   (read_pointer),
+    .merge_second   (merge_second),
+    .merge_queued   (merge_queued),
     .slot_owed      (slot_owed),
     .fill_owed      (fill_owed),
     .received       (received),
@@ -364,6 +368,8 @@ module geyser_vfu
     .merge_slot      (merge_slot),
     .merge_fetch     (merge_fetch),
     .read_pointer    (read_pointer),
+    .merge_second    (merge_second),
+    .merge_queued    (merge_queued),
     .slot_free       (slot_free),
     .done_next_valid (done_next_valid),
     .done_next_fetch (done_next_fetch),

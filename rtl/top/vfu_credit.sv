@@ -13,6 +13,8 @@ module vfu_credit
   input  logic [7:0]            issue_pointer,
   input  logic                  l1req_valid,
   input  logic [7:0]            read_pointer,
+  input  logic                  merge_second,
+  input  logic                  merge_queued,
   input  logic [TAGS-1:0]       slot_owed,
   input  logic                  fill_owed,
 
@@ -80,6 +82,9 @@ module vfu_credit
   logic [1:0][6:0]       base_wait;
   logic [6:0]            aged_backlog;
   logic [1:0][6:0]       aged_wait;
+  logic                  merge_busy;
+  logic                  merge_pass;
+  logic [6:0]            granted_backlog;
 
   logic                  zero_step;
   logic [2:0]            zero_components;
@@ -137,7 +142,7 @@ module vfu_credit
   // Take the predicted figures while a credited beat is owed or has just
   // arrived, and the actual writeback port otherwise. Age them to the new
   // beat's earliest arrival, one cycle after the train or two from now.
-  assign train = (owed != 8'd0) | received;
+  assign train = (owed != 8'd0) | received | merge_busy;
   assign actual_wait[0] = buffer_left[6:0];
   assign actual_wait[1] = buffer_left[13:7];
   assign base_backlog = train ? backlog : port_left;
@@ -169,8 +174,29 @@ module vfu_credit
   // once, so no credit is taken from them then
   assign record_ready = (fill_next | data_next) & !zero_step & !regrant & (train | !booking_behind) & !(request_waiting & record_newest);
 
+  // At M = 2 each data beat holds the merge for two cycles, so in the worst
+  // train a beat can find the merge busy. A credit is granted only if its
+  // beat then merges at most one cycle after arrival, which it does from the
+  // queue while the next beat is written to the other bank. The delay is
+  // found from the merge state and the beats still owed, and a fetch that the
+  // beat ends books the port from its second merge cycle onwards.
+  if (MERGE_WIDTH == 4) begin : g_whole_merge
+    assign merge_busy = 1'b0;
+    assign merge_pass = 1'b1;
+    assign granted_backlog = aged_backlog;
+  end else begin : g_half_merge
+    logic       delayed;
+    logic [6:0] floor;
+
+    assign merge_busy = merge_second | merge_queued;
+    assign merge_pass = held_any ? ((owed == 8'd1) & !received & !merge_queued) : !(merge_queued & beat_valid);
+    assign delayed = held_any | (merge_second & (merge_queued | beat_valid));
+    assign floor = delayed ? 7'd2 : 7'd1;
+    assign granted_backlog = (record_books && (aged_backlog < floor)) ? floor : aged_backlog;
+  end
+
   // Test the record against the worst train
-  assign record_pass = fill_next | ((!walk_first | (aged_wait[walk_fetch[0]] == 7'd0)) & (!walk_last | (aged_backlog <= 7'(RETURN_SLACK))));
+  assign record_pass = fill_next | ((!walk_first | (aged_wait[walk_fetch[0]] == 7'd0)) & (!walk_last | (aged_backlog <= 7'(RETURN_SLACK))) & merge_pass);
   assign grant_record = record_ready & !record_answered & record_pass & room;
 
   // A request answered before its credit, out of order, is passed without one
@@ -183,7 +209,7 @@ module vfu_credit
   assign step_parity = zero_step ? next_append[0] : walk_fetch[0];
   assign step_books = zero_step | record_books;
   assign step_components = zero_step ? zero_components : walk_components;
-  assign step_backlog = grant_record ? aged_backlog : base_backlog;
+  assign step_backlog = grant_record ? granted_backlog : base_backlog;
 
   always_comb begin
     if (zero_step || skip_record || grant_record) begin

@@ -33,6 +33,8 @@ module vfu_merge_sequencer
   output logic [FETCH_BITS-1:0] merge_fetch,
 
   output logic [7:0]            read_pointer,
+  output logic                  merge_second,
+  output logic                  merge_queued,
   output logic                  slot_free,
   output logic                  done_next_valid,
   output logic [FETCH_BITS-1:0] done_next_fetch,
@@ -88,7 +90,7 @@ module vfu_merge_sequencer
   // its last writeback command by the next edge. The writeback predicts its
   // pointer after that edge into a flop.
   assign buffer_free = (release_fetch == head_fetch) | (release_fetch == head_fetch - 1'b1);
-  assign go = walked & buffer_free;
+  assign go = walked & buffer_free & !merge_second;
 
   // Decide the merge
   assign bypass = incoming & (received_slot == read_slot) & head_owed & go;
@@ -102,8 +104,34 @@ module vfu_merge_sequencer
   assign merge_slot = read_slot;
   assign merge_fetch = head_fetch;
 
-  assign done_next_valid = merge & head_last;
-  assign done_next_fetch = head_fetch;
+  // At M = 2 each beat takes a second merge cycle, in which the slices place
+  // element dwords 2 and 3 and no merge is decided. The fetch is done after it.
+  if (MERGE_WIDTH == 4) begin : g_whole_merge
+    assign merge_second = 1'b0;
+    assign done_next_valid = merge & head_last;
+    assign done_next_fetch = head_fetch;
+  end else begin : g_half_merge
+    logic                  second_last;
+    logic [FETCH_BITS-1:0] second_fetch;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        merge_second <= 1'b0;
+        second_last <= 1'b0;
+        second_fetch <= '0;
+      end else begin
+        merge_second <= merge;
+        second_last <= merge & head_last;
+        second_fetch <= head_fetch;
+      end
+    end
+
+    assign done_next_valid = second_last;
+    assign done_next_fetch = second_fetch;
+  end
+
+  // The beat at the read pointer waits in the queue
+  assign merge_queued = head_present;
 
   // Write the per-tag table from each record
   for (genvar slot = 0; slot < TAGS; slot++) begin : g_tag
