@@ -155,6 +155,17 @@ without macros.
      - not run
      - top 5,727, slice 11,241 at synthesis
      - `R12 <R12_merge_width_two.rst>`_
+   * - R13
+     - both
+     - this commit, M = 2
+     - bench, mutants and coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `R13 <R13_merge_width_two_taken.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -165,4 +176,5 @@ R9 ran in the working tree of its commit, with four threads. R10 ran on the
 slice RTL of fbba900 (before the neighbour compares) with the clock tree and
 route stages under development, with eight threads. R11 ran the flow of
 commit 99aa704 in its working tree, with four threads. R12 ran the tree of
-bade510 with the merge-width parameter and MERGE_WIDTH set to 2.
+bade510 with the merge-width parameter and MERGE_WIDTH set to 2. R13 ran the
+function checks on the tree of the commit that added its record.

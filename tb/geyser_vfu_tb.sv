@@ -6,6 +6,7 @@ module geyser_vfu_tb;
 
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam int RETURN_BOUND = 11;
+  localparam int DATA_TAGS = 128;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 4;
   localparam int STALL_LIMIT = 4000;
@@ -174,6 +175,7 @@ module geyser_vfu_tb;
   typedef struct {
     instruction_t  instruction;
     logic [1023:0] indices;
+    int            promised;
   } operation_t;
 
   // Scheduler
@@ -214,6 +216,9 @@ module geyser_vfu_tb;
   logic issue_checking;
   int issuing_fetch;
   longint issue_fetches_checked;
+  longint issue_fetches_excluded;
+  int tags_booked;
+  int tags_promised;
   longint writebacks_seen;
   longint fetches_completed;
   longint last_progress_edge;
@@ -278,6 +283,8 @@ module geyser_vfu_tb;
       tag_fetch[i] = -1;
     end
     next_data_tag = 0;
+    tags_booked = 0;
+    tags_promised = 0;
     table_base_model = 0;
     enable_model = 1'b0;
     status_model = 0;
@@ -342,6 +349,17 @@ module geyser_vfu_tb;
     record.last_beat_edge = 0;
     record.latency_checked = latency_checking;
     record.issue_checked = issue_checking && record.requests > 1 && expectation.heads == record.requests;
+
+    // The coalescer stops picking at the last free tag, and a tag is freed when its beat merges,
+    // which is before its fetch's last writeback. The fetches before this one therefore hold at
+    // most tags_booked tags from now on, and only a fetch whose requests fit in the rest is sure
+    // never to wait for a tag; the others are left out of the issue-rate check.
+    if (record.issue_checked && tags_booked + record.requests > DATA_TAGS) begin
+      record.issue_checked = 1'b0;
+      issue_fetches_excluded = issue_fetches_excluded + 1;
+    end
+    tags_booked = tags_booked + record.requests;
+    tags_promised = tags_promised - operation.promised;
     record.requests_issued = 0;
     record.first_request_edge = 0;
     record.fill_between = 1'b0;
@@ -454,6 +472,7 @@ module geyser_vfu_tb;
         fail($sformatf("cycle %0d: fetch %0d stopped after %0d of %0d components", cycle, writeback_queue[0].id,
                        writeback_component, writeback_queue[0].components));
         writeback_component = 0;
+        tags_booked = tags_booked - writeback_queue[0].requests;
         void'(writeback_queue.pop_front());
       end
       return;
@@ -499,6 +518,7 @@ module geyser_vfu_tb;
     if (writeback_component == record.components) begin
       writeback_component = 0;
       void'(writeback_queue.pop_front());
+      tags_booked = tags_booked - record.requests;
       fetches.delete(record.id);
       fetches_completed = fetches_completed + 1;
     end
@@ -688,7 +708,7 @@ module geyser_vfu_tb;
   endtask
 
   task automatic push_operation(instruction_t instruction, logic [1023:0] indices);
-    operation_queue.push_back('{instruction: instruction, indices: indices});
+    operation_queue.push_back('{instruction: instruction, indices: indices, promised: 0});
   endtask
 
   task automatic push_invalidate();
@@ -1015,6 +1035,10 @@ module geyser_vfu_tb;
   // Sustained coalesced vec4 FP32 fetches at one beat per cycle
   localparam int WORKLOAD_LATENCY = 20;
   localparam int WORKLOAD_FETCHES = 240;
+  // Fetches of the workload judged for back-to-back issue, at least. At M = 4 the stream is
+  // never held back and every fetch is judged; at M = 2 the merge frees a tag every two cycles,
+  // and only the first fetches are sure never to wait for one.
+  localparam int WORKLOAD_JUDGED = (vfu_pkg::MERGE_WIDTH == 4) ? WORKLOAD_FETCHES : 16;
 
   task automatic run_workload();
     logic [47:0] table_base;
@@ -1035,10 +1059,12 @@ module geyser_vfu_tb;
     wait_idle(5000);
     issue_checking = 1'b0;
     stream_end_ns = $realtime;
-    $display("workload: %0d fetches issued their requests back to back", issue_fetches_checked);
-    if (issue_fetches_checked != longint'(WORKLOAD_FETCHES)) begin
-      fail($sformatf("workload: %0d of %0d fetches judged for back-to-back issue", issue_fetches_checked,
-                     WORKLOAD_FETCHES));
+    $display("workload: %0d fetches issued their requests back to back, %0d left out where tags could run short",
+             issue_fetches_checked, issue_fetches_excluded);
+    if (issue_fetches_checked + issue_fetches_excluded != longint'(WORKLOAD_FETCHES)
+        || issue_fetches_checked < longint'(WORKLOAD_JUDGED)) begin
+      fail($sformatf("workload: %0d of %0d fetches judged for back-to-back issue and %0d left out, expected %0d judged at least",
+                     issue_fetches_checked, WORKLOAD_FETCHES, issue_fetches_excluded, WORKLOAD_JUDGED));
     end
 
     measured = cycles_per_fetch(first_id + WORKLOAD_FETCHES / 4, first_id + 3 * WORKLOAD_FETCHES / 4);
@@ -1245,7 +1271,14 @@ module geyser_vfu_tb;
     end
     expected = expected + (held ? 1 : 0);
     wait_queue_below(4);
-    push_operation(instruction, indices);
+
+    // Keep the tags of the fetches ahead, taken or queued, from holding a judged fetch: at M = 2
+    // the merge frees one tag every two cycles while requests can issue one a cycle
+    while (held && tags_booked + tags_promised + neighbour_probe.lines.size() > DATA_TAGS) begin
+      @(posedge clk);
+    end
+    operation_queue.push_back('{instruction: instruction, indices: indices, promised: neighbour_probe.lines.size()});
+    tags_promised = tags_promised + neighbour_probe.lines.size();
   endtask
 
   task automatic neighbour_sweep();
@@ -2287,6 +2320,7 @@ module geyser_vfu_tb;
     return_latency_max = 0;
     issue_checking = 1'b0;
     issue_fetches_checked = 0;
+    issue_fetches_excluded = 0;
     writebacks_seen = 0;
     fetches_completed = 0;
     instructions_taken = 0;

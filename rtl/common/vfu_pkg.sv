@@ -16,7 +16,7 @@ package vfu_pkg;
   localparam int DESCRIPTORS = 128;
 
   // Dwords placed per lane per cycle; see the run records for the choice
-  localparam int MERGE_WIDTH = 4;
+  localparam int MERGE_WIDTH = 2;
 
   // Return path length and the writeback slack that the 11-cycle bound leaves
   localparam int RETURN_PATH = 8;

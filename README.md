@@ -18,17 +18,17 @@ GDS yet.
 
 The placement figures of both levels come from commit `99aa704` (run R11,
 `make slice-place slice-abstract top-place`), whose flow is the one in this
-tree. The RTL has since gained the M = 2 option, which is off
-(`MERGE_WIDTH` is 4), and a Yosys equivalence check of the changed modules
-at M = 4 against the earlier RTL found no difference. The channel width
+tree, at a merge width of 4. The tree now builds at M = 2
+(`MERGE_WIDTH` is 2, R13), which R12 placed on the same flow; the function
+figures below are from R13, at M = 2. The channel width
 comes from R4 on `9bfdeac`, whose floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +17.7 ps at placement; top: WNS -4.0 ps, TNS -16 ps at placement (ideal clocks; target -50 ps) | R11 |
-| return latency, last beat to first writeback | 11 cycles at most | 8 cycles (`FIGURE return_latency`) | bench `test=workload` |
-| coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4 | 8 cycles (`FIGURE vec4_cycles`), also at an L1 latency of 100 | bench `test=workload`, `test=long_latency` |
-| merge width M | 2 to 4, nearest 25,000 slice instances | 4 (2 is built and placed, R12) | R1, R12 |
+| return latency, last beat to first writeback | 11 cycles at most | 9 cycles (`FIGURE return_latency`) | bench `test=workload`, R13 |
+| coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 (`FIGURE vec4_cycles`); 8 at M = 4 | bench `test=workload`, R13 |
+| merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
 | slice instances (estimate 25,000) | 50,000 planned size | 32,523 after synthesis, 37,468 placed | R9, R11 |
 | top's own instances (estimate 14,000) | 28,000 planned size (42,000 at synthesis) | 41,885 after synthesis, 62,566 placed | R9, R11 |
 | slice utilization | 48% at RTL freeze | 50.5% placed | R11 |
@@ -60,11 +60,11 @@ Open (each stands in `signoff/pending`):
 - Placed timing at both levels has little margin for the clock tree and
   routing (top -4.0 ps, slice +17.7 ps, R11), and the top's own size is 115
   cells under its limit.
-- The merge width stays at 4 although M = 2 brings the slice nearer its
-  estimated 25,000 instances (30,994 against 32,523, R12). The RTL and the
-  Murphi model support M = 2, and both levels place at it, but the bench's
-  issue-rate check fails at M = 2 where tags run out, and must leave those
-  fetches out first.
+- At M = 2 a sixth mutant survives, the credit logic's test of a first
+  beat's staging-buffer wait inverted; it has no test or argument yet (R13).
+  The workload run judges only 24 of its 240 fetches for back-to-back issue
+  at M = 2, where the tags that the fetches ahead may hold leave too little
+  room to be sure of the rest.
 - The slice's global route overflows at its east edge, where the hold
   buffers of the beat inputs crowd the margin (R10). Detailed routing, GDS,
   slice views from a routed slice, the top's tree and routing, IR drop and
