@@ -171,9 +171,35 @@ slice's budgets follow:
    * - left to the slice, 0.3 *T* - *U*
      - 270 ps from the pin to the edge register, setup included
      - 270 ps from the clock to the pin, clock-to-output included
+   * - top's share at the four clock gate enables, 0.55 *T*
+     - 550 ps input delay on ``disp_valid``, ``beat_valid``, ``beat_fill``
+       and ``merge_bypass``
+     -
    * - minimum delay
+     - 20 ps (reset, scan in and scan enable: 0 ps)
      - 0 ps
-     - 0 ps
+
+Four inputs open the clock gates of the slice's input registers. A gate is
+clocked ahead of the flops below it by the delay of its own subtree, which
+the slice's tree puts at 150 to 180 ps at the slow corner, and the gate's
+enable has a setup time of about 45 ps. With 270 ps the enable of the beat
+input gate missed by 58.5 ps after the clock tree, with the slice's wire from
+the pin to the gate at 110 ps. These four inputs are single wires that the
+top drives from a register to each slice, so the top keeps 55% of their cycle
+and the slice gets 420 ps.
+
+The minimum input delay is the hold budget of the partition. Each of these
+inputs is launched by a register of the top whose clock the top's tree
+balances against the slice's mean insertion delay, so the earliest it can
+change after the edge is that register's minimum clock-to-output: 24.8 ps
+for the fastest flop of the kit (DFFHQNx1 in SLVT at the fast corner), and
+more for every other. The slice therefore holds 20 ps at its pins, one figure
+for both corners, and the top's flat timing and its check of the slice's
+timing view judge the real hold. The reset and the scan ports keep 0 ps:
+the reset comes through the top's synchroniser stages, and the scan ports
+are joined to the top's chains, neither of which the budget was derived for.
+A zero budget at the other inputs cost the slice about 4,000 hold buffers,
+most of them east of the queue macros, where they crowd the routing.
 
 The same share holds for every slice port, ``rst_n`` and the scan ports
 included, and in scan shift it gives 7000 ps of the 10 ns period, which holds

@@ -63,10 +63,14 @@ set margin(route) 15
 
 # Global route
 # Share of each layer's tracks held back from the router. The platform's 0.25 left 1,769 overflows
-# above the queue that the router could not clear, and 0.15 left 26.
-set route(adjustment) {M2-M6 0.15}
-# Worst slack in ps from which detailed routing may start
-set route(start_slack) 20
+# above the queue that the router could not clear, and 0.15 left 26. With the hold buffers of the
+# beat inputs fewer, 0.15 left 126 overflows in 99 places, nearly all at the top of the channel
+# between the low pair of queue macros on M3 and M5, and 0.10 left none.
+set route(adjustment) {M2-M6 0.10}
+# Worst slack in ps from which detailed routing may start. The slice's worst paths at global route
+# are beat inputs that hold repair padded with two delay cells each, which cost up to 220 ps at the
+# slow corner; their last 35 ps are to be traded back on the routed database.
+set route(start_slack) 40
 
 # Detailed route
 # Rounds of antenna repair, each followed by another detailed route

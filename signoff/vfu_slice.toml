@@ -18,10 +18,25 @@ name = "scan_shift"
 sdc = ["constraints/vfu_slice/scan_shift.sdc"]
 
 # Partition budgets: every path across the slice edge is one register-to-register cycle, and the
-# top takes 70% of it
+# top takes 70% of it, but 55% on the four inputs that open clock gates; the functional inputs
+# hold 20 ps, the minimum clock-to-output of a top register, and the reset and scan ports 0 ps
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 70.0]
+input_pct = [2.0, 55.0]
+output_pct = [0.0, 70.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "beat_data*"
+input_pct = [2.0, 70.0]
+output_pct = [0.0, 70.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "disp_index*"
+input_pct = [2.0, 70.0]
 output_pct = [0.0, 70.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0

@@ -32,6 +32,10 @@ set outside [at_mean_arrival clk]
 # Give the top 70% of every cycle that crosses the slice edge
 set top_share [expr {0.7 * $core_period}]
 
+# Hold budget: the top launches the functional inputs from registers, whose minimum
+# clock-to-output is 24.8 ps at the fast corner at best (see the constraints document)
+set top_min 20
+
 # Reset
 set_input_delay {*}$outside -max $top_share [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
@@ -39,7 +43,7 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # Dispatch, west edge
 set dispatch_inputs [get_ports {disp_valid disp_fetch[*] disp_entry[*] disp_offset[*] disp_active[*] disp_index[*]}]
 set_input_delay {*}$outside -max $top_share $dispatch_inputs
-set_input_delay {*}$outside -min 0 $dispatch_inputs
+set_input_delay {*}$outside -min $top_min $dispatch_inputs
 
 # Lane addresses, north edge
 set address_outputs [get_ports {addr_valid addr_live[*] addr_straddle[*] addr_line[*] addr_same[*] addr_next[*]}]
@@ -49,21 +53,28 @@ set_output_delay {*}$outside -min 0 $address_outputs
 # Request notices, north edge
 set notice_inputs [get_ports {notice_valid notice_fetch[*] notice_tag[*] notice_parts[*]}]
 set_input_delay {*}$outside -max $top_share $notice_inputs
-set_input_delay {*}$outside -min 0 $notice_inputs
+set_input_delay {*}$outside -min $top_min $notice_inputs
 
 # Beats and merge commands, east edge
 set beat_inputs [get_ports {beat_valid beat_fill beat_slot[*] beat_data[*]}]
 set merge_inputs [get_ports {merge_valid merge_bypass merge_slot[*] merge_fetch[*]}]
 set_input_delay {*}$outside -max $top_share $beat_inputs
-set_input_delay {*}$outside -min 0 $beat_inputs
+set_input_delay {*}$outside -min $top_min $beat_inputs
 set_input_delay {*}$outside -max $top_share $merge_inputs
-set_input_delay {*}$outside -min 0 $merge_inputs
+set_input_delay {*}$outside -min $top_min $merge_inputs
+
+# Clock gate enables: these inputs open the input registers' clock gates, whose clocks run up to
+# 180 ps ahead of the mean flop arrival, so the top takes 55% of their cycle (see the constraints
+# document)
+set enable_share [expr {0.55 * $core_period}]
+set enable_inputs [get_ports {disp_valid beat_valid beat_fill merge_bypass}]
+set_input_delay {*}$outside -max $enable_share $enable_inputs
 
 # Writeback command and results, west edge
 set command_inputs [get_ports {wbcmd_valid wbcmd_fetch[*] wbcmd_component[*]}]
 set result_outputs [get_ports {wbout_mask[*] wbout_data[*]}]
 set_input_delay {*}$outside -max $top_share $command_inputs
-set_input_delay {*}$outside -min 0 $command_inputs
+set_input_delay {*}$outside -min $top_min $command_inputs
 set_output_delay {*}$outside -max $top_share $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 

@@ -39,7 +39,7 @@ report_cell_kinds global_route
 estimate_parasitics -global_routing
 lassign [report_timing_summary global_route] wns tns
 puts [format "timing: global_route WNS %.1f ps against a margin of %d ps" $wns $margin(route)]
-set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
 
 # Save a picture of the congestion
 save_image -resolution [expr {[microns [[[ord::get_db_block] getDieArea] dx]] / 2000.0}] \
@@ -48,8 +48,8 @@ save_image -resolution [expr {[microns [[[ord::get_db_block] getDieArea] dx]] / 
   [report_file $level.global_route.png]
 
 # Stop before detailed routing while timing is far from met
-if {$wns < -$route(start_slack) || $hold < -$route(start_slack)} {
+if {$wns < -$route(start_slack) || $hold_wns < -$route(start_slack)} {
   save_stage 5_global_route_failed
-  error [format "timing: setup %.1f ps, hold %.1f ps at global route, past the %d ps that detailed routing may start from" $wns $hold $route(start_slack)]
+  error [format "timing: setup %.1f ps, hold %.1f ps at global route, past the %d ps that detailed routing may start from" $wns $hold_wns $route(start_slack)]
 }
 save_stage 5_global_route

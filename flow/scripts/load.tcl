@@ -83,11 +83,12 @@ proc repair_hold {} {
   global tech margin hold
   set barred {}
   foreach cell [get_lib_cells *] {
-    if {[sta::LibertyCell_is_buffer $cell] && [get_name $cell] ni $tech(hold_cells)} {
+    if {[sta::LibertyCell_is_buffer $cell] && [get_name $cell] ni [concat $tech(hold_cells) $tech(hold_delay_cells)]} {
       lappend barred $cell
     }
   }
   set_dont_use $barred
+  unset_dont_use [get_lib_cells $tech(hold_delay_cells)]
   repair_timing -hold -hold_margin $margin(hold) -setup_margin 0 -max_buffer_percent $hold(max_buffer_percent)
   unset_dont_use $barred
   set_dont_use $tech(dont_use)
