@@ -166,6 +166,17 @@ without macros.
      - 
      - 
      - `R13 <R13_merge_width_two_taken.rst>`_
+   * - R14
+     - slice, top
+     - d019c85, M = 2
+     - slice global route (detailed route under way), top detailed placement
+     - slice -34.4 at global route, top -76.7 placed
+     - slice -0.455, top -1.078
+     - slice +13.1 slow, +2.1 fast
+     - 0
+     - not yet
+     - slice 5,407 placed
+     - `R14 <R14_slice_port_budgets_and_route.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -177,4 +188,6 @@ slice RTL of fbba900 (before the neighbour compares) with the clock tree and
 route stages under development, with eight threads. R11 ran the flow of
 commit 99aa704 in its working tree, with four threads. R12 ran the tree of
 bade510 with the merge-width parameter and MERGE_WIDTH set to 2. R13 ran the
-function checks on the tree of the commit that added its record.
+function checks on the tree of the commit that added its record. R14 ran the
+flow of 9916d8b and its route stage fix in the working tree, with eight
+threads for the slice and four for the top.

@@ -5,8 +5,8 @@ load_stage 5_global_route
 
 # Route along the global route's guides
 set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
-set route_options [list -bottom_routing_layer [lindex $tech(signal_layers) 0] \
-  -top_routing_layer [lindex $tech(signal_layers) end] -verbose 1]
+# The router takes its layers from set_routing_layers
+set route_options [list -verbose 1]
 detailed_route {*}$route_options -output_drc [report_file route.drc.rpt]
 
 # Repair antennas and route again, for a bounded number of rounds

@@ -17,3 +17,11 @@ The run's ``4_cts.odb`` was drawn with the same ``save_image`` command that
 ``build/vfu_slice/reports/vfu_slice.cts.png``, and scaled down::
 
     convert build/vfu_slice/reports/vfu_slice.cts.png -resize 1000x1000 -colors 64 runs/pictures/vfu_slice_cts.png
+
+In run R14 the four pictures were drawn again from that run's databases
+(``vfu_slice_place.png``, ``vfu_slice_cts.png``, ``geyser_vfu_place.png``)
+and ``vfu_slice_global_route.png`` was added, the routing congestion map
+that ``flow/scripts/global_route.tcl`` saves as
+``build/vfu_slice/reports/vfu_slice.global_route.png``, scaled the same way::
+
+    convert build/vfu_slice/reports/vfu_slice.global_route.png -resize 1000x1000 -colors 64 runs/pictures/vfu_slice_global_route.png

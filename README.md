@@ -10,30 +10,30 @@ file. It is built in ASAP7 at 1.0 GHz as two levels: the lane-quad slice
 ![geyser_vfu after placement](runs/pictures/geyser_vfu_place.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
-1.0 GHz within 5% of the period at the slow corner. The slice has a clock tree,
-but its global route still overflows, so no level is routed and there is no
-GDS yet.
+1.0 GHz. The slice has its clock tree and a global route without overflow,
+and is being taken through detailed routing (R14); the top is placed, with
+its worst path 76.7 ps short at the slow corner, and has no tree or routing
+yet.
 
 ## Targets and results
 
-The placement figures of both levels come from commit `99aa704` (run R11,
-`make slice-place slice-abstract top-place`), whose flow is the one in this
-tree, at a merge width of 4. The tree now builds at M = 2
-(`MERGE_WIDTH` is 2, R13), which R12 placed on the same flow; the function
-figures below are from R13, at M = 2. The channel width
-comes from R4 on `9bfdeac`, whose floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
+The physical figures come from run R14, on the tree of commit `9916d8b`
+(M = 2) with the route stage fix that followed it; the function figures
+come from R13, on commit `d019c85`. The channel width comes from R4 on
+`9bfdeac`, whose top floorplan is unchanged. The runs are described in
+[runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +17.7 ps at placement; top: WNS -4.0 ps, TNS -16 ps at placement (ideal clocks; target -50 ps) | R11 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +62.4 ps at placement, -20.3 ps after the tree, -34.4 ps at global route; top: WNS -76.7 ps, TNS -1,078 ps at placement (ideal clocks; target -50 ps) | R14 |
 | return latency, last beat to first writeback | 11 cycles at most | 9 cycles (`FIGURE return_latency`) | bench `test=workload`, R13 |
 | coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 (`FIGURE vec4_cycles`); 8 at M = 4 | bench `test=workload`, R13 |
 | merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
-| slice instances (estimate 25,000) | 50,000 planned size | 32,523 after synthesis, 37,468 placed | R9, R11 |
-| top's own instances (estimate 14,000) | 28,000 planned size (42,000 at synthesis) | 41,885 after synthesis, 62,566 placed | R9, R11 |
-| slice utilization | 48% at RTL freeze | 50.5% placed | R11 |
+| slice instances (estimate 25,000) | 50,000 planned size | 30,994 after synthesis, 35,904 placed, 42,117 at global route | R12, R14 |
+| top's own instances (estimate 14,000) | 28,000 planned size (42,000 at synthesis) | 41,884 after synthesis, 62,039 placed | R12, R14 |
+| slice utilization | 48% at RTL freeze | 48.9% placed | R14 |
 | channels between slices | 12 um at most | 11.88 um | R4 |
-| SLVT share | 28% of instances at most | slice 1.4%, top 5.7% | R11 |
+| SLVT share | 28% of instances at most | slice 0.9%, top 4.6% placed | R14 |
 | static IR drop | 3% per rail | not analysed yet | |
 | pre-route RC against extraction | 90% of nets within 10% | not run yet | |
 | global route to extracted WNS | within 30 ps | not run yet | |
@@ -49,26 +49,30 @@ Closed:
 - Constraints by mode for both levels in `constraints/`, and the sign-off
   configuration in `signoff/` and `designs/`.
 - Flow of both levels through detailed placement in `flow/`, with scan
-  chains stitched at placement and a floorplan check in `tests/floorplan/`.
-- Placed timing at 1.0 GHz at both levels within the target of -50 ps
-  (R9, R11), with the coalescer's loop reduced to the pick of the lowest
-  run head.
-- Coverage and mutants of both levels in CI (lines 99.8% and branches 99.4%
-  at the top).
+  chains stitched at placement and a floorplan check in `tests/floorplan/`;
+  the slice's clock tree, global and detailed route, final and GDS stages.
+- The merge width of 2, which brings the slice nearest its estimate (R12,
+  R13).
+- Coverage and mutants of both levels in CI (at M = 2, lines 99.8% and
+  branches 99.5% at the top, 100% of both in the slice, R13).
 
 Open (each stands in `signoff/pending`):
-- Placed timing at both levels has little margin for the clock tree and
-  routing (top -4.0 ps, slice +17.7 ps, R11), and the top's own size is 115
+- The top's placed timing misses the -50 ps target at M = 2: -76.7 ps on
+  the coalescer's head loop between its two address sets, mostly wire
+  buffers (R14; R12 read -42.6 ps on the same RTL). Its own size is 116
   cells under its limit.
+- The slice's clock tree misses its slew limit of 60 ps at the beat input
+  gate (75.7 ps) and spreads the flops over 88.7 ps; setup at global route
+  is -34.4 ps on beat inputs that hold repair padded with delay cells, to be
+  traded back by an ECO stage that is not written yet (R14).
 - At M = 2 a sixth mutant survives, the credit logic's test of a first
   beat's staging-buffer wait inverted; it has no test or argument yet (R13).
   The workload run judges only 24 of its 240 fetches for back-to-back issue
   at M = 2, where the tags that the fetches ahead may hold leave too little
   room to be sure of the rest.
-- The slice's global route overflows at its east edge, where the hold
-  buffers of the beat inputs crowd the margin (R10). Detailed routing, GDS,
-  slice views from a routed slice, the top's tree and routing, IR drop and
-  the sign-off runs of every check that needs a layout wait for it.
+- The slice's detailed route, GDS and sign-off run (R14, below); slice
+  views from the routed slice; the top's tree and routing; IR drop; flat
+  timing and the other own scripts of the first full pass; RTL freeze.
 
 ## Using it
 
