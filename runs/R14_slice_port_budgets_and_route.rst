@@ -117,3 +117,10 @@ The top, placed on this slice's views, reads WNS -76.7 ps (TNS -1,078 ps)
 at the slow corner with ideal clocks, past the -50 ps target; its worst
 paths are the coalescer's head loop between its two address sets, made
 mostly of wire buffers (R12 read -42.6 ps on the same RTL).
+
+A first clock tree of the top was started on these placed views and
+stopped after its tree stage, which spread the flops from 415.6 to
+3,751.2 ps (mean 3,499.9 ps over 8,849 flops); the log shows several hundred
+small trees of two levels and five or six sinks, one behind each clock gate.
+The cause was not traced further in this run, and the top's tree stage
+needs that work before its hold repair is worth running.
