@@ -121,6 +121,12 @@ mostly of wire buffers (R12 read -42.6 ps on the same RTL).
 A first clock tree of the top was started on these placed views and
 stopped after its tree stage, which spread the flops from 415.6 to
 3,751.2 ps (mean 3,499.9 ps over 8,849 flops); the log shows several hundred
-small trees of two levels and five or six sinks, one behind each clock gate.
-The cause was not traced further in this run, and the top's tree stage
-needs that work before its hold repair is worth running.
+small trees of two levels and five or six sinks. The latest flop,
+``u_coalescer.base_upper[4]`` at 3,821.6 ps, sits behind a chain of
+delay buffers (``delaybuf_1107_clk`` onward, about 24 ps each) that the tree
+builder added to balance the top's flops against the slice clock pins. The
+slice views of this run come from the placed slice, with ideal clocks, so
+what the builder balanced against is not a measured insertion delay; the
+tree stage of the top needs views from the routed slice, and a look at the
+insertion delay that the builder reads from them, before its hold repair is
+worth running.
