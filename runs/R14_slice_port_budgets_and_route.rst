@@ -130,3 +130,23 @@ what the builder balanced against is not a measured insertion delay; the
 tree stage of the top needs views from the routed slice, and a look at the
 insertion delay that the builder reads from them, before its hold repair is
 worth running.
+
+Detailed route
+--------------
+
+Detailed routing started from the global route above with no iteration
+limit. The router's violation count after each of its iterations read:
+
+.. code-block:: text
+
+   0: 21994   1: 8743   2: 8157   3: 4365   4: 3849   5: 3443   6: 3260   7: 3061   8: 2831
+   9: 2334  10: 1770  11: 1359  12: 1256  13: 1134  14: 960   15: 827   16: 750
+
+After iteration 16 the remaining violations were shorts and end-of-line
+keep-outs on M2 to M4 (iteration 16: 179 shorts, 346 eolKeepOut, 96 EOL,
+75 metal spacing, 40 cut spacing), and the iterations took ten minutes
+each on what was one thread in effect (``cpu time = 00:10:13, elapsed time
+= 00:10:01``). At that rate the run would not end within the session, so it
+was stopped after two hours, and the route stage now stops the router after
+six iterations for this first full pass, and leaves antenna repair to a
+route that the router finishes.

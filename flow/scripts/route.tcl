@@ -5,14 +5,19 @@ load_stage 5_global_route
 
 # Route along the global route's guides
 set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
-# The router takes its layers from set_routing_layers
-set route_options [list -verbose 1]
+# The router takes its layers from set_routing_layers. The first full pass stops the router after
+# six iterations: routed to the end, the slice went from 21,994 violations to 750 in seventeen
+# iterations, the last ones at ten minutes each on one thread, and had not converged (R14).
+set route_end_iter 6
+set route_options [list -verbose 1 -droute_end_iter $route_end_iter]
 detailed_route {*}$route_options -output_drc [report_file route.drc.rpt]
 
-# Repair antennas and route again, for a bounded number of rounds
+# Repair antennas and route again, for a bounded number of rounds, on a route that the router
+# finished within its iterations; a capped route is left as it is, antennas reported
 set round 0
 set violations [check_antennas -report_file [report_file route.antenna.rpt]]
-while {$violations > 0 && $round < $route(antenna_rounds)} {
+set capped [expr {[detailed_route_num_drvs] > 0}]
+while {!$capped && $violations > 0 && $round < $route(antenna_rounds)} {
   incr round
   puts "check: antenna round $round, $violations nets"
   repair_antennas
