@@ -66,5 +66,8 @@ for cell in result.each_cell():
 if errors:
     sys.exit(1)
 
-result.write(out_file)
+# Name the format, since the stream is written under a temporary name
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+result.write(out_file, save_options)
 print("stream: wrote %s with %d cells" % (out_file, result.cells()))

@@ -109,7 +109,8 @@ foreach entry $early_pins {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tech(cts_buffers) 0]] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set output_net [odb::dbNet_create $block $name]
+  # The net gets a name of its own: a netlist may not give a wire and a cell one name
+  set output_net [odb::dbNet_create $block ${name}_clk]
   $output_net setSigType CLOCK
   $iterm connect $output_net
   foreach buffer_iterm [$buffer getITerms] {
