@@ -150,3 +150,44 @@ each on what was one thread in effect (``cpu time = 00:10:13, elapsed time
 was stopped after two hours, and the route stage now stops the router after
 six iterations for this first full pass, and leaves antenna repair to a
 route that the router finishes.
+
+With the router stopped after six iterations (``make slice-final``, the
+flow of commit a7498a8 and the GDS fix of 86f1be7), the route stage and the
+final stage read:
+
+.. code-block:: text
+
+   check: 0 antenna violations after 0 repair rounds
+   check: 3260 routing violations
+   timing: route WNS -34.3 ps TNS -449.4 ps
+   cells: final 87022 instances, 5732 flops, 191 clock gates, 10246 buffers, 4135 inverters, 6 macros, 1377 SLVT
+   timing: final slow setup WNS -21.8 ps TNS -114.9 ps hold WNS -1.6 ps TNS -1.6 ps
+   timing: final fast setup WNS 136.7 ps TNS 0.0 ps hold WNS -16.0 ps TNS -150.5 ps
+   stream: wrote /work/main/build/vfu_slice/6_final.gds.new with 158 cells
+   clock: 6_final slow, 5732 flops from 380.3 to 501.5 ps, mean 433.0 ps, skew 121.3 ps
+   clock: 6_final slow, worst slew 100.2 ps at u_beat_input_gate.u_cell/CLK over 5929 clock pins
+
+The instance count includes the fill cells. ``make slice-signoff`` then ran
+``signoff run`` on this layout. Its lines for the layout checks:
+
+.. code-block:: text
+
+   OPEN  routing      3 of 32 items passed
+   OPEN  drc          3 of 10 items passed
+   OPEN  lvs          6 of 7 items passed      (61 shorts, VDD to VSS among them)
+   OPEN  slack        33 of 36 items passed    (setup -35.4 ps SS, hold -3.1 ps FF)
+   OPEN  clocks       9 of 10 items passed     (port_skew 58.2 ps against 50 ps)
+   OPEN  electrical   6 of 13 items passed     (slew over 200 ps on 630 pins at SS)
+   OPEN  parasitics   0 of 3 items passed      (the six SRAM clock buffer nets)
+   OPEN  rtl, structure, crossings, equiv, power, ir: the final netlist could not be read
+   PASS  size, constrained, sdc, coverage, mutants; antenna, placement, grid, macros, corners
+         passed except for their pending rows, which the run asks to remove
+
+Nearly every routing, DRC and LVS marker lies at x 234 to 242 um and
+y 19 to 36 um, in the 14 um channel between the low queue pair, where the
+write fan-out, the bank select and the merge input register of the low half
+of the beat meet the macros' M4 pins; that channel is what the router did
+not finish. The netlist checks failed because the tree stage gave each SRAM
+clock buffer and its output net one name (``early_clock_0``), which the
+netlist reader refuses; the flow was fixed after this run and not rerun.
+The same nets are the six that extraction left without parasitics.

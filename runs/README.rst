@@ -169,12 +169,12 @@ without macros.
    * - R14
      - slice, top
      - d019c85, M = 2
-     - slice global route (detailed route under way), top detailed placement
-     - slice -34.4 at global route, top -76.7 placed
-     - slice -0.455, top -1.078
-     - slice +13.1 slow, +2.1 fast
+     - slice GDS (router stopped after six iterations) and sign-off run, top detailed placement
+     - slice -35.4 extracted (-34.4 at global route), top -76.7 placed
+     - slice -0.865 extracted, top -1.078
+     - slice -3.1 fast extracted (+2.1 at global route)
      - 0
-     - not yet
+     - slice 3,260 router markers, 309 KLayout markers on 42 of 210 windows
      - slice 5,407 placed
      - `R14 <R14_slice_port_budgets_and_route.rst>`_
 

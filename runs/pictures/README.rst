@@ -25,3 +25,7 @@ that ``flow/scripts/global_route.tcl`` saves as
 ``build/vfu_slice/reports/vfu_slice.global_route.png``, scaled the same way::
 
     convert build/vfu_slice/reports/vfu_slice.global_route.png -resize 1000x1000 -colors 64 runs/pictures/vfu_slice_global_route.png
+
+``vfu_slice_final.png`` shows the slice's final layout of R14, which the
+final stage (``flow/scripts/final.tcl``) saves as
+``build/vfu_slice/reports/vfu_slice.final.png``, scaled the same way.
