@@ -182,6 +182,12 @@ The instance count includes the fill cells. ``make slice-signoff`` then ran
    OPEN  rtl, structure, crossings, equiv, power, ir: the final netlist could not be read
    PASS  size, constrained, sdc, coverage, mutants; antenna, placement, grid, macros, corners
          passed except for their pending rows, which the run asks to remove
+   SIGNOFF FAIL vfu_slice (not signed off): 9 passed; failed: placement, macros, grid, antenna, corners;
+     open: gatesim, equiv, rtl, structure, crossings, routing, power, ir, drc, lvs, parasitics, slack,
+     clocks, electrical, record; not applicable: frozen, rebuilt, levels, goals, faults
+
+The five failed checks failed only on their stale pending rows, which were
+then removed.
 
 Nearly every routing, DRC and LVS marker lies at x 234 to 242 um and
 y 19 to 36 um, in the 14 um channel between the low queue pair, where the
