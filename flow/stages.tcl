@@ -69,8 +69,10 @@ set margin(route) 15
 set route(adjustment) {M2-M6 0.10}
 # Worst slack in ps from which detailed routing may start. The slice's worst paths at global route
 # are beat inputs that hold repair padded with two delay cells each, which cost up to 220 ps at the
-# slow corner; their last 35 ps are to be traded back on the routed database.
-set route(start_slack) 40
+# slow corner, and one cone from the writeback command register to lane 3's converter, launched
+# from an ungated flop about 90 ps later than its gated capture flops (-63.9 ps on four endpoints,
+# TNS -418 ps, run R15). Both are left to the ECO stage on the routed database.
+set route(start_slack) 70
 
 # Detailed route
 # Rounds of antenna repair, each followed by another detailed route

@@ -11,6 +11,8 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file [report_file final_pdn_$net.rpt]
 }
 report_cell_kinds final
+set unbuffered [unbuffered_ports]
+puts "pins: [llength $unbuffered] ports meet logic with no buffer between: [lrange $unbuffered 0 9]"
 report_design_area
 
 # Write the database and its netlist, DEF and SDC, leaving the cells without timing out of the netlist

@@ -261,6 +261,37 @@ proc check_macros {} {
   puts "macros: [llength $macros] legal"
 }
 
+# Ports whose net reaches a cell other than a buffer, clocks, tied and unconnected ports aside
+proc unbuffered_ports {} {
+  global tech
+  set ties [list [lindex $tech(tie_low) 0] [lindex $tech(tie_high) 0]]
+  set block [ord::get_db_block]
+  set found {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] in $ties} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set cell [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]]
+      if {$cell eq "" || ![sta::LibertyCell_is_buffer $cell]} {
+        lappend found [get_full_name $port]
+        break
+      }
+    }
+  }
+  return $found
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

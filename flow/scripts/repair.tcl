@@ -7,6 +7,15 @@ load_stage 3_global
 remove_buffers
 estimate_parasitics -placement
 
+# Give every port that switches a buffer of its own, so that the top meets one known load and driver
+# at each pin (run R14's sign-off found four clock-gate enable inputs and the scan outputs without)
+buffer_ports -inputs -outputs -buffer_cell $tech(port_buffer)
+set unbuffered [unbuffered_ports]
+puts "pins: [llength $unbuffered] ports meet logic with no buffer between"
+if {[llength $unbuffered] > 0} {
+  error "pins: ports without a buffer: [lrange $unbuffered 0 9]"
+}
+
 # Repair slew, capacitance and fanout in the primary Vt
 set_dont_use [get_lib_cells *_ASAP7_75t_$tech(vt_fast)]
 set_max_fanout $place(max_fanout) [current_design]

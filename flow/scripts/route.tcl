@@ -5,10 +5,12 @@ load_stage 5_global_route
 
 # Route along the global route's guides
 set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
-# The router takes its layers from set_routing_layers. The first full pass stops the router after
-# six iterations: routed to the end, the slice went from 21,994 violations to 750 in seventeen
-# iterations, the last ones at ten minutes each on one thread, and had not converged (R14).
-set route_end_iter 6
+# The router takes its layers from set_routing_layers. Routed to the end on the R14 floorplan, the
+# slice went from 21,994 violations to 750 in seventeen iterations, the last ones at ten minutes each
+# on one thread, without converging, all in the low queue pair's 14 um channel. With that channel
+# widened, the router gets twenty iterations; a route that it has not finished by then is left as
+# it is and counted.
+set route_end_iter 20
 set route_options [list -verbose 1 -droute_end_iter $route_end_iter]
 detailed_route {*}$route_options -output_drc [report_file route.drc.rpt]
 

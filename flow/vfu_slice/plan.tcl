@@ -25,14 +25,20 @@ set plan(macro_halo) 2.0
 # Macros by instance pattern, lower-left corner in um
 #
 # The queue runs east to west as two facing pairs, the low half of the beat nearest the east edge.
-# Each pair holds bank 0 in MY and bank 1 in R0, so their M4 pins face across a 14 um channel that
-# holds the write fan-out, the bank select and the merge input register. The descriptor halves sit
-# near the west edge in MY, pins toward the address generators.
+# Each pair holds bank 0 in MY and bank 1 in R0, so their M4 pins face across a channel that holds
+# the write fan-out, the bank select and the merge input register. The write data pins of both banks
+# of a pair lie on the same 256 M4 tracks. With a 14 um channel for the low pair, that channel held
+# 2,300 cells at 73% of its free area after the tree (hold buffers of the beat inputs spilled into it
+# from the east margin), and the router left 3,260 violations there after six iterations and 750 after
+# seventeen (R14). The low pair's channel is therefore 20.5 um and the east margin 14.2 um, taken from
+# the gap between the pairs and 6 um of the west logic; the high pair's channel, which routed, stays
+# 14 um. Every x is a multiple of 0.054 um, and the moves are multiples of 0.432 um, so the pins
+# keep their place on the M4 and M5 tracks.
 set plan(macros) {
-  {queue_low_bank0  {u_return_queue.*g_bank\[0\].*u_low}  fakeram7_64x256 MY 198.018 1.08}
-  {queue_low_bank1  {u_return_queue.*g_bank\[1\].*u_low}  fakeram7_64x256 R0 245.268 1.08}
-  {queue_high_bank0 {u_return_queue.*g_bank\[0\].*u_high} fakeram7_64x256 MY 114.264 1.08}
-  {queue_high_bank1 {u_return_queue.*g_bank\[1\].*u_high} fakeram7_64x256 R0 161.514 1.08}
+  {queue_low_bank0  {u_return_queue.*g_bank\[0\].*u_low}  fakeram7_64x256 MY 189.378 1.08}
+  {queue_low_bank1  {u_return_queue.*g_bank\[1\].*u_low}  fakeram7_64x256 R0 243.108 1.08}
+  {queue_high_bank0 {u_return_queue.*g_bank\[0\].*u_high} fakeram7_64x256 MY 108.216 1.08}
+  {queue_high_bank1 {u_return_queue.*g_bank\[1\].*u_high} fakeram7_64x256 R0 155.466 1.08}
   {descriptor_low   {u_descriptor_cache.*u_low}            fakeram7_128x64 MY 11.988 10.80}
   {descriptor_high  {u_descriptor_cache.*u_high}           fakeram7_128x64 MY 11.988 36.45}
 }
@@ -41,8 +47,12 @@ set plan(macros) {
 #
 # Every east-west wire between the queue and the crossbar that does not cross the macros on M6 runs
 # through the strip above the queue, where global route overflowed with the cells at full density.
+# The two channels between the facing macros take every macro pin's wire on M4 and M5, so global
+# placement leaves them room as well.
 set plan(sparse_regions) {
-  {114.0 50.0 279.0 68.04 50}
+  {108.0 50.0 279.0 68.04 50}
+  {141.5 1.08 155.5 50.0 50}
+  {222.6 1.08 243.1 50.0 50}
 }
 
 # Pins by interface, edge, layer and span in um, listed from the span's start
