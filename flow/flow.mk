@@ -23,7 +23,9 @@ SDC_INPUTS_geyser_vfu = $(sort $(wildcard $(dir $(TOP_SDC))*.sdc) $(wildcard $(P
 RTL_vfu_slice = $(COMMON_RTL) $(SLICE_RTL)
 RTL_geyser_vfu = $(COMMON_RTL) $(SLICE_RTL) $(TOP_RTL)
 VIEWS_vfu_slice =
-VIEWS_geyser_vfu = $(SLICE_VIEWS)/vfu_slice.lef $(SLICE_VIEWS)/vfu_slice_slow.lib
+GDS_INPUTS_vfu_slice =
+GDS_INPUTS_geyser_vfu = $(BUILD)/vfu_slice/6_final.gds
+VIEWS_geyser_vfu = $(addprefix $(SLICE_VIEWS)/,vfu_slice.lef vfu_slice_slow.lib vfu_slice_fast.lib vfu_slice_typ.lib)
 
 .PHONY: FORCE
 FORCE:
@@ -105,7 +107,7 @@ $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),6_final,
 define final_rules
 $(addprefix $(BUILD)/$(1)/6_final.,v def sdc spef): $(BUILD)/$(1)/6_final.odb ;
 
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(FLOW_DIR)/scripts/gds.py
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(FLOW_DIR)/scripts/gds.py $(GDS_INPUTS_$(1))
 	@echo "flow: $(1) GDS"
 	@SLICE_VIEWS=$(SLICE_VIEWS) $(PYTHON_EXE) $(FLOW_DIR)/scripts/gds.py $(BUILD)/$(1)/setup/technology.tcl \
 	  $(FLOW_DIR)/$(1)/plan.tcl $$< $$@.new > $(BUILD)/$(1)/logs/6_gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }
@@ -127,9 +129,10 @@ endef
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call clock_rules,$(level),4_cts)))
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call clock_rules,$(level),6_final,$(BUILD)/$(level)/6_final.spef)))
 
-# Slice views for the top, one corner a session. They come from the placed slice until the routed
-# slice closes (SLICE_VIEW_STAGE=6_final then takes the routed database and its parasitics).
-SLICE_VIEW_STAGE ?= 3_place
+# Slice views for the top, one corner a session, from the routed slice and its parasitics.
+# SLICE_VIEW_STAGE=3_place gives views of the placed slice with ideal clocks, for placing the top
+# early; its clock pin then reads the whole unbuffered clock net.
+SLICE_VIEW_STAGE ?= 6_final
 SLICE_VIEW_INPUTS_3_place := $(BUILD)/vfu_slice/3_place.odb
 SLICE_VIEW_INPUTS_6_final := $(BUILD)/vfu_slice/6_final.odb $(BUILD)/vfu_slice/6_final.spef
 
@@ -160,12 +163,19 @@ slice-abstract: $(addprefix $(SLICE_VIEWS)/,vfu_slice.lef vfu_slice_slow.lib vfu
 slice-signoff: $(addprefix $(BUILD)/vfu_slice/6_final.,gds v def sdc spef)
 	signoff run signoff/vfu_slice.toml -j $(THREADS) --out $(BUILD)/signoff/vfu_slice
 
-.PHONY: top-setup top-synth top-floorplan top-pdn top-place
+.PHONY: top-setup top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-signoff
 top-setup: $(BUILD)/geyser_vfu/setup/technology.tcl
 top-synth: $(BUILD)/geyser_vfu/1_synth.v
 top-floorplan: $(BUILD)/geyser_vfu/2_macros.odb
 top-pdn: $(BUILD)/geyser_vfu/2_pdn.odb
 top-place: $(BUILD)/geyser_vfu/3_place.odb
+top-cts: $(BUILD)/geyser_vfu/4_cts.odb $(BUILD)/geyser_vfu/reports/4_cts.clock.rpt
+top-route: $(BUILD)/geyser_vfu/5_route.odb
+top-final: $(addprefix $(BUILD)/geyser_vfu/6_final.,gds v def sdc spef) $(BUILD)/geyser_vfu/reports/6_final.clock.rpt
+
+# Sign-off run of the top on the routed results, in its own folder
+top-signoff: $(addprefix $(BUILD)/geyser_vfu/6_final.,gds v def sdc spef)
+	signoff run signoff/geyser_vfu.toml -j $(THREADS) --out $(BUILD)/signoff/geyser_vfu
 
 # Floorplan and scan check of the placed levels, then its bad-input case, which must be rejected
 .PHONY: floorplan-check

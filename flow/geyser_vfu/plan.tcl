@@ -18,6 +18,7 @@ set plan(macro_lefs) [list [file join $views vfu_slice.lef]]
 foreach corner {slow fast typ} {
   set plan(macro_libs,$corner) [list [file join $views vfu_slice_$corner.lib]]
 }
+set plan(macro_gds) [list [file join [file dirname $views] 6_final.gds]]
 
 # Keep-out around every slice, in um, enough for pin access on M4
 set plan(macro_halo) 1.08
@@ -28,6 +29,18 @@ for {set slice 0} {$slice < 8} {incr slice} {
   set y [expr {$edge_margin + (7 - $slice) * ($slice_height + $channel)}]
   lappend plan(macros) [list slice_$slice "^u_slice_$slice\$" vfu_slice R0 $strip $y]
 }
+
+# One-cycle loops held in one box, by register name
+#
+# The coalescer's pick-compare-clear loop runs from the heads of one address set to the heads of
+# both. Placed freely, its 874 cells followed the lane registers over four channels, and the loop
+# crossed slices on M7 ten times through wire buffers (WNS -76.7 ps, run R14). The box is the
+# middle channel above the address pins, inside the slices' keep-outs.
+set loop_y0 [expr {$edge_margin + 4 * $slice_height + 3 * $channel + $plan(macro_halo)}]
+set loop_y1 [expr {$loop_y0 + $channel - 2 * $plan(macro_halo)}]
+set plan(loop_regions) [list \
+  [list coalescer_heads {u_coalescer.g_set*.u_set.heads* u_coalescer.g_set*.u_set.empty_fetch* u_coalescer.g_set*.u_set.first*} \
+    [list 80.0 $loop_y0 150.0 $loop_y1]]]
 
 # Pins by interface, edge, layer and span in um
 #
