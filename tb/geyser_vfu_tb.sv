@@ -1507,6 +1507,7 @@ module geyser_vfu_tb;
 
     run_scenarios();
     credit_trains(1'b0);
+    staging_hold();
     fill_fetch_table();
 
     // Record-count-0 and empty-mask fetches between vec4 fetches
@@ -1745,6 +1746,52 @@ module geyser_vfu_tb;
       end
       credit_train_everywhere((train_table[row][0] == TRAIN_BACKLOG) ? "backlog" : "staging", shapes,
                               train_table[row][1], train_table[row][2]);
+    end
+  endtask
+
+  // Staging-buffer test on a first beat. With every beat held, a one-beat vec4 fetch takes the
+  // only credit and an empty fetch steps past without one. The first beat of the two-beat fetch
+  // behind them must get no credit: in the worst train it arrives right after the held beat, and
+  // its staging buffer stays with the vec4 fetch until that fetch has converted its last
+  // component. A wrong credit here stays within the latency bound, because the fetch's second
+  // beat is credited only after the first has merged, so only the credit count shows it.
+  task automatic staging_hold();
+    longint granted_before;
+    longint granted;
+    longint quiet_start;
+    for (int parity = 0; parity < 2; parity++) begin
+      // Set the entry parity of the vec4 fetch with an empty fetch
+      wait_idle(3000);
+      if (next_fetch_id % 2 != parity) begin
+        push_shaped_fetch(10, 8'd0);
+        wait_idle(3000);
+      end
+
+      set_l1(2, 2, 100, 1'b0);
+      hold_beats(1'b1);
+      granted_before = l1_credits_granted;
+      push_shaped_fetch(41, 8'd0);
+      push_shaped_fetch(10, 8'd16);
+      push_shaped_fetch(42, 8'd32);
+
+      // Hold until every request has gone out and no credit has come for 12 cycles
+      granted = l1_credits_granted;
+      quiet_start = cycle;
+      while (operation_queue.size() != 0 || data_requests.size() != 0 || cycle < quiet_start + 12) begin
+        @(posedge clk);
+        if (l1_credits_granted != granted) begin
+          granted = l1_credits_granted;
+          quiet_start = cycle;
+        end
+      end
+      $display("streams: staging buffer %0d kept by a held vec4 beat, %0d credit in all",
+               parity, l1_credits_granted - granted_before);
+      if (l1_credits_granted - granted_before != 1) begin
+        fail($sformatf("cycle %0d: %0d credits while the L1 holds the vec4 beat on staging buffer %0d, expected only that beat's",
+                       cycle, l1_credits_granted - granted_before, parity));
+      end
+      hold_beats(1'b0);
+      wait_idle(3000);
     end
   endtask
 
