@@ -282,7 +282,7 @@ proc unbuffered_ports {} {
       continue
     }
     foreach iterm [$net getITerms] {
-      set cell [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]]
+      set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
       if {$cell eq "" || ![sta::LibertyCell_is_buffer $cell]} {
         lappend found [get_full_name $port]
         break
