@@ -181,3 +181,8 @@ top-signoff: $(addprefix $(BUILD)/geyser_vfu/6_final.,gds v def sdc spef)
 .PHONY: floorplan-check
 floorplan-check: $(BUILD)/vfu_slice/3_place.odb $(BUILD)/geyser_vfu/setup/technology.tcl
 	@PROJECT=$(PROJECT) BUILD=$(BUILD) $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/tests/floorplan/check.tcl
+
+# The same check on the final layouts of both levels
+.PHONY: final-check
+final-check: $(BUILD)/vfu_slice/6_final.odb $(BUILD)/geyser_vfu/6_final.odb
+	@PROJECT=$(PROJECT) BUILD=$(BUILD) CHECK_STAGE=6_final $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/tests/floorplan/check.tcl

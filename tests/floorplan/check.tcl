@@ -352,11 +352,18 @@ proc check_database {level} {
   }
 }
 
-# Settings and database of each placed level
+# Settings and database of each level, placed unless another stage is named
+set stage 3_place
+if {[info exists ::env(CHECK_STAGE)]} {
+  set stage $::env(CHECK_STAGE)
+}
 foreach level {vfu_slice geyser_vfu} {
-  set database [file join $build $level 3_place.odb]
+  set database [file join $build $level $stage.odb]
   if {$level eq "geyser_vfu" && ![file exists $database]} {
-    puts "check: the top is not placed, so only its settings are checked"
+    if {$stage ne "3_place"} {
+      result "$level $stage database" 0 "no $database"
+    }
+    puts "check: the top has no $stage database, so only its settings are checked"
   }
   array unset tech
   set setup [file join $build $level setup technology.tcl]
