@@ -75,9 +75,13 @@ set plan(chains) {32 7 clk 39 1 ring_clk}
 
 # Power grid: rails in the strips and channels, an M7, M8 and M9 mesh over the die, stacked vias
 # from the top straps down to the rails and to the slices' M6 straps
+#
+# The M7 pairs stand 10.8 um apart. At 21.6 um the 20 um strips had one pair each, and the strip
+# cells' current ran up to 16 um along the M1 and M2 rails: the IR script read 6.5% on the placed
+# top of R14 at default activity, nearly all in the east strip.
 set plan(rails) {M1 M2}
 set plan(straps) {
-  {M7 0.544 0.32 21.6 4.0}
+  {M7 0.544 0.32 10.8 4.0}
   {M8 1.6 0.8 21.6 4.0}
   {M9 1.6 0.8 21.6 8.0}
 }
