@@ -39,7 +39,7 @@ ci:
 # Both levels from the checkout to GDS, the sign-off command on each, and the project's own checks.
 # Every step runs, and the target fails if any of them did.
 SIGNOFF_STEPS := slice-final slice-abstract top-final slice-signoff top-signoff \
-  slice-clock-final top-clock-final final-check scan-sim-slice scan-sim-broken scan-sim-top flat-timing ir-sum \
+  slice-clock-final top-clock-final final-check scan-sim-slice scan-sim-broken scan-sim-top flat-timing flat-timing-bad ir-sum \
   rc-check-slice rc-check-top grt-check-slice grt-check-top
 
 .PHONY: signoff slice-clock-final top-clock-final rc-check-slice rc-check-top grt-check-slice grt-check-top
