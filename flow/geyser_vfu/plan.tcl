@@ -20,6 +20,16 @@ foreach corner {slow fast typ} {
 }
 set plan(macro_gds) [list [file join [file dirname $views] 6_final.gds]]
 
+# Clock the slices ahead of the top's registers by the slices' own insertion delay, which their
+# slow views give as 330 to 518 ps (mean flop arrival 502 ps in the slice's clock report, R15), from
+# a tree of their own that starts beside the clock port
+set plan(early_clock_masters) {vfu_slice}
+set plan(early_clock_lead) {470 540}
+set plan(early_clock_tree) clk
+set plan(clock_limits,slow) {skew 100 insertion 800 slew 60 lead {470 540}}
+set plan(clock_limits,fast) {skew 80 insertion 600 slew 60}
+set plan(clock_limits,typ) {skew 90 insertion 700 slew 60}
+
 # Keep-out around every slice, in um, enough for pin access on M4
 set plan(macro_halo) 1.08
 

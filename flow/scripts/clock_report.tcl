@@ -115,7 +115,11 @@ proc judge {limits} {
 }
 
 # Judge the tree, then a case with a limit that no tree meets, which must be rejected
-set misses [judge $cts(limits,$corner)]
+set limits $cts(limits,$corner)
+if {[info exists plan(clock_limits,$corner)]} {
+  set limits $plan(clock_limits,$corner)
+}
+set misses [judge $limits]
 source [file join $project tests cases clock_tight_skew limits.tcl]
 set case_misses [judge $case(limits)]
 if {$case_misses == 0} {

@@ -81,12 +81,96 @@ proc distance {net x y} {
   return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
 }
 
-# Drive each macro clock pin through its own buffer beside the macro, from the tree net that gives
-# the stage's lead over the flops, the nearest such net first. The macros need 50 ps of input hold,
-# and an early clock gives it without buffers on their inputs and lends the read path the same
-# time. The buffer keeps the macro's clock load off the tree.
+# Lead of the early-clocked macros over the mean flop arrival, the plan's where it names one
 lassign $cts(macro_lead) lead_min lead_max
+if {[info exists plan(early_clock_lead)]} {
+  lassign $plan(early_clock_lead) lead_min lead_max
+}
 set lead_target [expr {($lead_min + $lead_max) / 2.0}]
+
+# Clock the hardened blocks from a trunk of their own, rooted beside the clock port, with a buffer
+# outside each block's clock pin, and delay each branch until its block leads the flops by the
+# block's own insertion delay. A slice's tree takes about 500 ps, so the top's registers must be
+# clocked that much after the slice clock pins. Balanced by the tree builder against the slices'
+# insertion delay, the top's flops spread from 294 to 1,349 ps, driven each through one buffer from
+# the top's tree the far slices came up to 560 ps late, and the tree builder refused a tree of the
+# slice pins alone (CTS-0065) (R15).
+if {[info exists plan(early_clock_tree)] && [llength $early_pins] > 0} {
+  set block [ord::get_db_block]
+  set halo [dbu $plan(macro_halo)]
+  set port [$block findBTerm $plan(early_clock_tree)]
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $tech(cts_root)] macro_clock_root]
+  $root setLocation [expr {[$port_box xMax] + [dbu 2.0]}] [$port_box yMin]
+  $root setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block macro_clock]
+  $macro_net setSigType CLOCK
+  foreach term [$root getITerms] {
+    if {[$term isInputSignal]} {
+      $term connect [$port getNet]
+    } elseif {[$term isOutputSignal]} {
+      $term connect $macro_net
+    }
+  }
+
+  # Place a branch buffer outside each block's clock pin
+  set branches {}
+  set index 0
+  foreach entry $early_pins {
+    lassign $entry iterm old_net pin
+    set macro [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$macro yMax] - $y < $x - [$macro xMin]} {
+      set y [expr {[$macro yMax] + $halo + [dbu 0.2]}]
+    } else {
+      set x [expr {[$macro xMin] - $halo - [dbu 1.0]}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tech(cts_root)] macro_clock_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch_net [odb::dbNet_create $block macro_clock_${index}_pin]
+    $branch_net setSigType CLOCK
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} {
+        $term connect $macro_net
+      } elseif {[$term isOutputSignal]} {
+        $term connect $branch_net
+      }
+    }
+    $iterm connect $branch_net
+    lappend branches [list $pin $branch_net $x $y]
+    incr index
+  }
+
+  # Buffer the trunk's long wires, then delay each branch until its lead fits
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length 100
+  estimate_parasitics -placement
+  set stages 0
+  foreach branch $branches {
+    lassign $branch pin branch_net x y
+    set count 0
+    while {$flop_mean - [get_property $pin arrival_max_rise] > $lead_max && $count < 40} {
+      incr count
+      incr stages
+      insert_buffer -net [$branch_net getName] -buffer_cell [lindex $tech(cts_buffers) 0] \
+        -location [list [microns $x] [microns $y]] -buffer_name macro_clock_delay_$stages \
+        -net_name macro_clock_delay_${stages}_net
+      [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+      estimate_parasitics -placement
+    }
+    puts [format "clock: %s %.1f ps ahead of the flops, %d delay buffers" [get_full_name $pin] \
+      [expr {$flop_mean - [get_property $pin arrival_max_rise]}] $count]
+  }
+  set early_pins {}
+}
+
+# Drive each macro clock pin through its own buffer beside the macro, outside the edge that holds
+# the pin, from the tree net that gives the lead over the flops, the nearest such net first. The
+# SRAMs need 50 ps of input hold, and an early clock gives it without buffers on their inputs and
+# lends the read path the same time. The buffer keeps the macro's clock load off the tree.
 set halo [dbu $plan(macro_halo)]
 set index 0
 foreach entry $early_pins {
@@ -95,7 +179,16 @@ foreach entry $early_pins {
   set pin_box [$iterm getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  if {$x - [$macro xMin] < [$macro xMax] - $x} {
+  set to_west [expr {$x - [$macro xMin]}]
+  set to_east [expr {[$macro xMax] - $x}]
+  set to_south [expr {$y - [$macro yMin]}]
+  set to_north [expr {[$macro yMax] - $y}]
+  set nearest [tcl::mathfunc::min $to_west $to_east $to_south $to_north]
+  if {$nearest == $to_north} {
+    set y [expr {[$macro yMax] + $halo + [dbu 0.2]}]
+  } elseif {$nearest == $to_south} {
+    set y [expr {[$macro yMin] - $halo - [dbu 1.0]}]
+  } elseif {$nearest == $to_west} {
     set x [expr {[$macro xMin] - $halo - [dbu 1.0]}]
   } else {
     set x [expr {[$macro xMax] + $halo + [dbu 0.2]}]
