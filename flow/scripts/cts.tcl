@@ -7,6 +7,14 @@ load_stage 4_tree {slow fast}
 estimate_parasitics -placement
 report_timing_summary cts_tree
 
+# Repair the slew of the nets that the tree builder's clock-gate clones left unbuffered, on a level
+# whose plan asks for it. At the top the clones of the fetch table's gates hung on one enable net
+# across the die, with 647 ps of slew at their enables (R15).
+if {[info exists plan(cts_repair_design)] && $plan(cts_repair_design)} {
+  repair_design
+  report_cell_kinds cts_design
+}
+
 # Repair setup with the stage margin
 repair_timing -setup -setup_margin $margin(cts) -repair_tns 100
 report_cell_kinds cts_setup

@@ -24,8 +24,12 @@ puts "clock: [llength $early_pins] macro clock pins held off the tree"
 
 # Build the tree from the set-up's buffers, with dummy loads in the primary Vt
 set_dont_use [get_lib_cells *_ASAP7_75t_$tech(vt_fast)]
+set level_options {}
+if {[info exists plan(cts_options)]} {
+  set level_options $plan(cts_options)
+}
 clock_tree_synthesis -buf_list $tech(cts_buffers) -root_buf $tech(cts_root) \
-  -sink_clustering_enable -repair_clock_nets {*}$cts(options)
+  -sink_clustering_enable -repair_clock_nets {*}$cts(options) {*}$level_options
 report_cts -out_file [report_file cts.rpt]
 unset_dont_use [get_lib_cells *_ASAP7_75t_$tech(vt_fast)]
 set_dont_use $tech(dont_use)
@@ -88,6 +92,18 @@ if {[info exists plan(early_clock_lead)]} {
 }
 set lead_target [expr {($lead_min + $lead_max) / 2.0}]
 
+# Mean arrival at the clock pins of the flops, blocks aside, in ps
+proc mean_flop_arrival {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[timed $arrival] && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend arrivals $arrival
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 # Clock the hardened blocks from a trunk of their own, rooted beside the clock port, with a buffer
 # outside each block's clock pin, and delay each branch until its block leads the flops by the
 # block's own insertion delay. A slice's tree takes about 500 ps, so the top's registers must be
@@ -144,10 +160,38 @@ if {[info exists plan(early_clock_tree)] && [llength $early_pins] > 0} {
     incr index
   }
 
-  # Buffer the trunk's long wires, then delay each branch until its lead fits
+  # Buffer the trunk's long wires
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length 100
   estimate_parasitics -placement
+
+  # Delay the top's own tree at its root until the latest block leads the flops by the least lead
+  set tree_root ""
+  foreach term [[$port getNet] getITerms] {
+    if {[[$term getInst] getName] ne "macro_clock_root"} {
+      set tree_root "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+  }
+  set root_stages 0
+  while {$root_stages < 40} {
+    set least 1e9
+    foreach entry $branches {
+      set least [expr {min($least, $flop_mean - [get_property [lindex $entry 0] arrival_max_rise])}]
+    }
+    if {$least >= $lead_min} {
+      break
+    }
+    incr root_stages
+    set root_net [[[sta::sta_to_db_pin [get_pins $tree_root]] getNet] getName]
+    insert_buffer -net $root_net -load_pins [get_pins $tree_root] -buffer_cell [lindex $tech(cts_buffers) 0] \
+      -buffer_name flop_clock_delay_$root_stages -net_name flop_clock_delay_${root_stages}_net
+    [[sta::sta_to_db_pin [get_pins $tree_root]] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    set flop_mean [mean_flop_arrival]
+  }
+  puts [format "clock: %d delay buffers ahead of the top's own tree, mean flop arrival %.1f ps" $root_stages $flop_mean]
+
+  # Delay each branch until its lead fits
   set stages 0
   foreach branch $branches {
     lassign $branch pin branch_net x y
