@@ -177,6 +177,17 @@ without macros.
      - slice 3,260 router markers, 309 KLayout markers on 42 of 210 windows
      - slice 5,407 placed
      - `R14 <R14_slice_port_budgets_and_route.rst>`_
+   * - R15
+     - slice, top
+     - d019c85, M = 2
+     - slice GDS (router finished) and sign-off run; top placed on the routed slice's views, tree built
+     - slice -93.4 extracted (-63.9 at global route), top +1.9 placed
+     - slice -0.855 extracted, top 0.0 placed
+     - slice -9.2 fast extracted
+     - slice 0
+     - slice 0 router markers, DRC and LVS clean
+     - slice 6,190 final (sign-off)
+     - `R15 <R15_slice_channel_and_top_trunk.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -190,4 +201,6 @@ commit 99aa704 in its working tree, with four threads. R12 ran the tree of
 bade510 with the merge-width parameter and MERGE_WIDTH set to 2. R13 ran the
 function checks on the tree of the commit that added its record. R14 ran the
 flow of 9916d8b and its route stage fix in the working tree, with eight
-threads for the slice and four for the top.
+threads for the slice and four for the top. R15 ran the flow of commits 90059a7 to
+cf289b6 in the working tree, with eight threads for both levels and four
+for the slice's sign-off run.

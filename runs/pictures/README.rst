@@ -29,3 +29,8 @@ that ``flow/scripts/global_route.tcl`` saves as
 ``vfu_slice_final.png`` shows the slice's final layout of R14, which the
 final stage (``flow/scripts/final.tcl``) saves as
 ``build/vfu_slice/reports/vfu_slice.final.png``, scaled the same way.
+
+In run R15 the slice's pictures (``vfu_slice_place.png``, ``vfu_slice_cts.png``,
+``vfu_slice_global_route.png``, ``vfu_slice_final.png``) and the top's
+placement (``geyser_vfu_place.png``) were drawn again from that run's
+databases by the same stages and scaled the same way.
