@@ -27,10 +27,7 @@ set plan(early_clock_masters) {vfu_slice}
 set plan(early_clock_lead) {470 540}
 set plan(early_clock_tree) clk
 
-# Balance the clock gates' clock pins with the flops rather than ahead of them by their branches'
-# delay: so placed, the gates of the fetch table took their clock 400 ps before the flops that drive
-# their enables (-378 ps at the gate, R15)
-set plan(cts_options) {-no_insertion_delay}
+# Repair slew after the tree, whose clones of the fetch table's clock gates share one enable net
 set plan(cts_repair_design) 1
 set plan(clock_limits,slow) {skew 100 insertion 800 slew 60 lead {470 540}}
 set plan(clock_limits,fast) {skew 80 insertion 600 slew 60}
