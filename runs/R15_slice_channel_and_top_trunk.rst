@@ -170,3 +170,28 @@ A tree built without the gates' insertion delay (``-no_insertion_delay``)
 was tried and dropped: with the same trunk it read -532.0 ps at the gates
 (-371.7 ps after ``repair_design``) and -324.1 ps of hold (TNS -568.8 ns),
 because the gated flops then come up to 340 ps after the ungated ones.
+
+After the tree and its repair (``repair_design``, setup, then hold), the
+top read:
+
+.. code-block:: text
+
+   cells: cts_hold 75381 instances, 8849 flops, 299 clock gates, 24848 buffers, 5808 inverters, 8 macros, 3658 SLVT
+   timing: cts slow setup WNS -189.2 ps TNS -2023.5 ps hold WNS 9.9 ps TNS 0.0 ps
+   timing: cts fast setup WNS 53.1 ps TNS 0.0 ps hold WNS 9.0 ps TNS 0.0 ps
+
+Repair closed the clock-gate enables, and hold repair added 8,953
+buffers. The worst paths left are the scan inputs of the southern slices
+in functional mode, which the plan puts on the north edge: ``scan_in[30]``
+crosses 600 um of the die to ``u_slice_7``, and its input delay counts from
+a reference flop clocked at 871 ps.
+
+.. code-block:: text
+
+   -189.2 scan_in[30] u_slice_7
+   -161.2 scan_in[26] u_slice_6
+   -160.8 scan_in[29] u_slice_7
+
+The southern slices' scan inputs and the northern slices' scan outputs
+belong on the edge nearest them, which halves those wires; that change of
+the pin plan is not made yet.

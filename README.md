@@ -9,40 +9,44 @@ file. It is built in ASAP7 at 1.0 GHz as two levels: the lane-quad slice
 
 ![geyser_vfu after placement](runs/pictures/geyser_vfu_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-1.0 GHz. The slice has been taken once to GDS and through `signoff run`,
-dirty: its router was stopped after six iterations with 3,260 violations
-left in one macro channel, and setup misses by 35.4 ps after extraction
-(R14). The top is placed, with its worst path 76.7 ps short at the slow
-corner, and has no tree or routing yet.
+The design is **not signed off**. Both levels are placed at 1.0 GHz within
+the placement target. The slice is routed to GDS without a router, DRC or
+LVS error and has been through `signoff run`, which still finds 93.4 ps of
+setup and 9.2 ps of hold missing after extraction, slew misses and a wide
+clock tree (R15). The top is placed on the routed slice's views with its
+worst path 1.9 ps inside the clock, and has a clock tree that clocks the
+slices ahead of its registers by the slices' own insertion delay; it is not
+routed yet.
 
-![vfu_slice final layout, run R14](runs/pictures/vfu_slice_final.png)
+![vfu_slice final layout, run R15](runs/pictures/vfu_slice_final.png)
 
 ## Targets and results
 
-The physical figures come from run R14, on the tree of commit `9916d8b`
-(M = 2) with the route, router-limit and GDS fixes that followed it
-(`a7498a8`, `86f1be7`); the function figures
-come from R13, on commit `d019c85`. The channel width comes from R4 on
-`9bfdeac`, whose top floorplan is unchanged. The runs are described in
-[runs/](runs/README.rst).
+The physical figures come from run R15, on the RTL of commit `d019c85`
+(M = 2) with the flow of commits `90059a7` to `9ab73c7`; the function figures
+come from R13, on commit `d019c85`, and the bench's new staging-buffer test
+(`9cc85be`). The channel width comes from R4 on `9bfdeac`, whose top
+floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +62.4 ps at placement, -20.3 ps after the tree, -34.4 ps at global route, -35.4 ps extracted (`signoff run`, 131 of 12,857 endpoints; hold -3.1 ps at FF); top: WNS -76.7 ps, TNS -1,078 ps at placement (ideal clocks; target -50 ps) | R14 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route, -93.4 ps extracted (`signoff run`, 40 of 12,857 endpoints, TNS -855 ps; hold -9.2 ps at FF); top: +1.9 ps placed (ideal clocks; target -50 ps), -377.9 ps at the clock gates after the tree | R15 |
 | return latency, last beat to first writeback | 11 cycles at most | 9 cycles (`FIGURE return_latency`) | bench `test=workload`, R13 |
 | coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 (`FIGURE vec4_cycles`); 8 at M = 4 | bench `test=workload`, R13 |
 | merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
-| slice instances (estimate 25,000) | 50,000 planned size | 30,994 after synthesis, 35,904 placed, 42,117 at global route | R12, R14 |
-| top's own instances (estimate 14,000) | 28,000 planned size (42,000 at synthesis) | 41,884 after synthesis, 62,039 placed | R12, R14 |
-| slice utilization | 48% at RTL freeze | 48.9% placed | R14 |
+| slice instances (estimate 25,000) | 50,000 planned size | 30,994 after synthesis, 36,856 placed, 42,556 at global route | R12, R15 |
+| top's own instances (estimate 14,000) | 28,000 planned size (42,000 at synthesis) | 41,884 after synthesis, 63,462 placed | R12, R15 |
+| slice utilization | 48% at RTL freeze | 49.2% placed | R15 |
 | channels between slices | 12 um at most | 11.88 um | R4 |
-| SLVT share | 28% of instances at most | slice 0.9%, top 4.6% placed | R14 |
-| static IR drop | 3% per rail | not analysed yet | |
-| pre-route RC against extraction | 90% of nets within 10% | not run yet | |
-| global route to extracted WNS | within 30 ps | not run yet | |
+| SLVT share | 28% of instances at most | slice 0.6% placed, 1,693 of 87,572 final (1.9%, fill included); top 4.6% placed | R15 |
+| static IR drop | 3% per rail | slice alone: no miss in `signoff run` (R15); sum of both levels not run on R15 (7.8% on R14's placed top at default activity, before the top's M7 pitch was halved) | R15, R14 |
+| pre-route RC against extraction | 90% of nets within 10% | slice 47.6% with the fitted RC, 33.5% with the platform's | R15 |
+| global route to extracted WNS | within 30 ps, no endpoint that met failing | slice 29.5 ps apart, 12 endpoints that met 15 ps fail | R15 |
 
 ## Status
+
+RTL freeze: the RTL of commit `d019c85` (`rtl/`) is frozen. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 Closed:
 - Specification, interface, review table and protocol models, in `doc/`.
@@ -52,42 +56,43 @@ Closed:
   in `tests/xcheck/`.
 - Constraints by mode for both levels in `constraints/`, and the sign-off
   configuration in `signoff/` and `designs/`.
-- Flow of both levels through detailed placement in `flow/`, with scan
-  chains stitched at placement and a floorplan check in `tests/floorplan/`;
-  the slice's clock tree, global and detailed route, final and GDS stages.
+- Flow of both levels in `flow/`: scan chains stitched at placement, a
+  floorplan check in `tests/floorplan/`, the clock tree (with SRAMs clocked
+  early in the slice, and a trunk of its own for the slices at the top),
+  global and detailed route, final and GDS stages.
+- Both levels place within the target at 1.0 GHz (R15): the slice at
+  +60.1 ps, the top at +1.9 ps with its coalescer loop held in the middle
+  channel at global placement.
+- The slice routes to the end with no violation, and its GDS passes DRC
+  and LVS in `signoff run` (R15).
 - The merge width of 2, which brings the slice nearest its estimate (R12,
   R13).
 - Coverage and mutants of both levels in CI (at M = 2, lines 99.8% and
-  branches 99.5% at the top, 100% of both in the slice, R13).
+  branches 99.5% at the top, 100% of both in the slice, R13), and a bench
+  test for the credit logic's staging-buffer wait.
+- The project's own checks, each seen to fail on its bad input: scan-shift
+  simulation (`tests/scan`), flat timing (`tests/flat`), the IR sum
+  (`tests/ir`), the RC fit and its check and the global-route comparison
+  (`tests/rc`). `make signoff` runs them all after both levels and the
+  sign-off command; it has not yet been run end to end.
 
-Open (the sign-off items among these stand in `signoff/pending`):
-- The top's placed timing misses the -50 ps target at M = 2: -76.7 ps on
-  the coalescer's head loop between its two address sets, mostly wire
-  buffers (R14; R12 read -42.6 ps on the same RTL). Its own size is 116
-  cells under its limit.
-- The slice's detailed route does not converge: routed to the end it fell
-  from 21,994 violations to 750 in two hours and was stopped; the first
-  full pass stops the router after six iterations, which leaves 3,260, nearly
-  all in the channel between the low queue pair, with the DRC and LVS
-  markers (61 shorts) that follow from them (R14).
-- The slice's clock tree misses its slew limit of 60 ps at the beat input
-  gate (100.2 ps on the final layout) and spreads the flops over 121.3 ps;
-  setup after extraction is -35.4 ps on beat inputs that hold repair padded
-  with delay cells, to be traded back by an ECO stage that is not written yet
-  (R14).
-- The final netlist of R14 could not be read by the sign-off command's
-  netlist checks (equivalence, structure, crossings, power, IR), because
-  the tree stage gave a buffer and its net one name; the flow is fixed and
-  not yet rerun.
-- At M = 2 a sixth mutant survives, the credit logic's test of a first
-  beat's staging-buffer wait inverted; it has no test or argument yet (R13).
-  The workload run judges only 24 of its 240 fetches for back-to-back issue
-  at M = 2, where the tags that the fetches ahead may hold leave too little
-  room to be sure of the rest.
-- Slice views from the routed slice; the top's tree (its first try balanced
-  against the placed slice views with a 3.5 ns chain, R14) and routing; the
-  own scripts of the first full pass (flat timing, IR sum, RC fit, global
-  route against extracted WNS); RTL freeze.
+Open (each stands in `signoff/pending`):
+- Slice timing after extraction: -93.4 ps on the cone from the writeback
+  command register to lane 3's converter, launched from an ungated flop
+  that the tree clocks about 90 ps after the converter's gated flops;
+  -9.2 ps of hold at the fast corner; 855 pins over the 200 ps slew limit,
+  worst on the beat's write fan-out across the queue channel; flops spread
+  over 185.5 ps. The ECO stage that was to mend these is written but its
+  reroute does not yet converge, so it is not in the flow.
+- The top's clock tree: the fetch table's clock gates are clocked about
+  400 ps ahead of the flops behind the operand gate that drive their
+  enables (-377.9 ps), and the tree leaves -208 ps of hold to repair. The
+  top is not routed, so its GDS, sign-off run, flat timing, IR sum and RC
+  checks are not run.
+- The fitted RC reaches 47.6% of nets against 90%, and the flow does not use
+  it yet.
+- New repair buffers have no supply connection until the final stage, which
+  the placement check does not see.
 
 ## Using it
 
@@ -105,6 +110,14 @@ model checker Rumur (Debian package `rumur`, for `make model` only).
 | `make slice-place`, `make top-place` | the flow through detailed placement |
 | `make slice-cts`, `make slice-route`, `make slice-final` | the slice's clock tree, routing, and final views with GDS |
 | `make slice-signoff` | `signoff run` on the routed slice |
+| `make slice-abstract` | the slice's LEF and Liberty views for the top, one corner a session |
+| `make top-cts`, `make top-route`, `make top-final`, `make top-signoff` | the same for the top |
+| `make signoff` | both levels to GDS, `signoff run` on each, and every check below (hours) |
+| `make scan-sim-slice`, `make scan-sim-top` | scan-shift simulation of the final netlists |
+| `make flat-timing` | flat timing of both levels in OpenSTA |
+| `make ir-sum` | static IR drop of both levels added per rail |
+| `make rc-check`, `make grt-check` (`LEVEL=`) | pre-route RC against extraction, and global route against extracted timing |
+| `make rc-fit RC_RUN=...` | fit the layer RC to a routed level (writes `flow/setup/layer_rc.tcl`) |
 | `make floorplan-check` | the floorplan and scan check of the placed levels |
 
 `THREADS` (default 4) pins the thread count of every run. Build output goes
