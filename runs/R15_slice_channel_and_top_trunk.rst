@@ -195,3 +195,44 @@ a reference flop clocked at 871 ps.
 The southern slices' scan inputs and the northern slices' scan outputs
 belong on the edge nearest them, which halves those wires; that change of
 the pin plan is not made yet.
+
+Top: global route
+-----------------
+
+The global route stage of the flow did not converge: after the first pass
+its extra iterations to remove overflow took about 2.5 minutes each, and
+the stage was stopped after 18 of 50. To see where, the same database was
+routed once more outside the flow with three extra iterations and
+congestion allowed (``global_route -allow_congestion
+-congestion_iterations 3``, same layers and adjustments, eight threads):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1847977        447687           24.23%             7 /  1 / 14827
+   M3             2229636        796365           35.72%             1 /  6 / 194216
+   M4             1738108        445546           25.63%             7 /  1 / 10704
+   M5             1602615        422304           26.35%             1 /  6 / 59446
+   M6             1361580        188346           13.83%             6 /  1 / 4126
+   M7             1406239        153374           10.91%             0 /  2 / 87
+   Total         10186155       2453622           24.09%            22 / 17 / 283406
+   timing: global_route_diagnostic default setup WNS -279.0 ps TNS -11125.3 ps hold WNS -46.4 ps
+
+``geyser_vfu_global_route.png`` in ``runs/pictures`` is its congestion map.
+The overflow lies in the west halves of the channels between the slices,
+where the coalescer's lane registers and compares sit above each slice's
+address pins, in the middle channel, along the west strip and in the east
+strip at mid-height, where the beat trunk turns up and down. Most of it is
+on the vertical M3 and M5 in 12 um channels. The top was therefore not
+routed in detail, and has no GDS or sign-off run.
+
+What failed or went unchecked
+-----------------------------
+
+- The slice misses setup, hold, slew, port skew and clock-pin slew in its
+  sign-off run, as above; the ECO stage to mend them is not in the flow.
+- The top's global route overflows, and its detailed route, final stage,
+  GDS and sign-off run were not reached; so neither were flat timing, the
+  RC and global-route checks at the top, nor ``make signoff`` as a whole.
+- The placement stage's supply check does not see the supply pins of the
+  buffers that repair adds, which stay on no net until the final stage.

@@ -34,3 +34,7 @@ In run R15 the slice's pictures (``vfu_slice_place.png``, ``vfu_slice_cts.png``,
 ``vfu_slice_global_route.png``, ``vfu_slice_final.png``) and the top's
 placement (``geyser_vfu_place.png``) were drawn again from that run's
 databases by the same stages and scaled the same way.
+``geyser_vfu_global_route.png`` is the top's congestion map from a diagnostic
+global route of R15's tree-stage database (congestion allowed, three extra
+iterations), saved the way ``flow/scripts/global_route.tcl`` saves it and
+scaled like the top's placement picture.

@@ -15,7 +15,8 @@ LVS error and has been through `signoff run`, which still finds 93.4 ps of
 setup and 9.2 ps of hold missing after extraction, slew misses and a wide
 clock tree (R15). The top is placed on the routed slice's views with its
 worst path 1.9 ps inside the clock, and has a clock tree that clocks the
-slices ahead of its registers by the slices' own insertion delay; it is not
+slices ahead of its registers by the slices' own insertion delay; its
+global route overflows in the channels and the east strip, so it is not
 routed yet.
 
 ![vfu_slice final layout, run R15](runs/pictures/vfu_slice_final.png)
@@ -30,7 +31,7 @@ floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route, -93.4 ps extracted (`signoff run`, 40 of 12,857 endpoints, TNS -855 ps; hold -9.2 ps at FF); top: +1.9 ps placed (ideal clocks; target -50 ps), -377.9 ps at the clock gates after the tree | R15 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route, -93.4 ps extracted (`signoff run`, 40 of 12,857 endpoints, TNS -855 ps; hold -9.2 ps at FF); top: +1.9 ps placed (ideal clocks; target -50 ps), -189.2 ps after the tree and its repair (hold +9.9 ps), -279.0 ps at a diagnostic global route with overflow | R15 |
 | return latency, last beat to first writeback | 11 cycles at most | 9 cycles (`FIGURE return_latency`) | bench `test=workload`, R13 |
 | coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 (`FIGURE vec4_cycles`); 8 at M = 4 | bench `test=workload`, R13 |
 | merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
@@ -84,11 +85,13 @@ Open (each stands in `signoff/pending`):
   worst on the beat's write fan-out across the queue channel; flops spread
   over 185.5 ps. The ECO stage that was to mend these is written but its
   reroute does not yet converge, so it is not in the flow.
-- The top's clock tree: the fetch table's clock gates are clocked about
-  400 ps ahead of the flops behind the operand gate that drive their
-  enables (-377.9 ps), and the tree leaves -208 ps of hold to repair. The
-  top is not routed, so its GDS, sign-off run, flat timing, IR sum and RC
-  checks are not run.
+- The top after its tree and repair: -189.2 ps on the southern slices'
+  scan inputs in functional mode, whose pins the plan puts on the north
+  edge 600 um away (hold met after 8,953 hold buffers). Its global route
+  overflows (283,406 in a diagnostic run, mostly on M3 and M5 in the west
+  halves of the channels, the middle channel and the east strip at
+  mid-height), so it is not routed, and its GDS, sign-off run, flat timing
+  and RC checks are not run.
 - The fitted RC reaches 47.6% of nets against 90%, and the flow does not use
   it yet.
 - New repair buffers have no supply connection until the final stage, which
