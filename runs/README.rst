@@ -180,11 +180,11 @@ without macros.
    * - R15
      - slice, top
      - d019c85, M = 2
-     - slice GDS (router finished) and sign-off run; top placed on the routed slice's views, tree built
-     - slice -93.4 extracted (-63.9 at global route), top +1.9 placed
-     - slice -0.855 extracted, top 0.0 placed
-     - slice -9.2 fast extracted
-     - slice 0
+     - slice GDS (router finished) and sign-off run; top placed on the routed slice's views, tree built, global route overflowed
+     - slice -93.4 extracted (-63.9 at global route), top +1.9 placed, -189.2 after the tree
+     - slice -0.855 extracted, top 0.0 placed, -2.0 after the tree
+     - slice -9.2 fast extracted, top +9.0 fast after the tree
+     - slice 0, top 283,406 (diagnostic)
      - slice 0 router markers, DRC and LVS clean
      - slice 6,190 final (sign-off)
      - `R15 <R15_slice_channel_and_top_trunk.rst>`_
