@@ -226,6 +226,24 @@ strip at mid-height, where the beat trunk turns up and down. Most of it is
 on the vertical M3 and M5 in 12 um channels. The top was therefore not
 routed in detail, and has no GDS or sign-off run.
 
+IR sum
+------
+
+``make ir-sum`` on the final slice and the top's tree-stage database
+(wires estimated, OpenSTA's default activity of 0.1), after the top's M7
+straps were brought to 10.8 um:
+
+.. code-block:: text
+
+   ir-sum: rail            slice alone         slice in place                    top      top at slices            sum
+   ir-sum: VDD         8.76 mV  1.251%        9.11 mV  1.301%       11.30 mV  1.614%            2.67 mV  2.916% pass
+   ir-sum: VSS         8.59 mV  1.227%        8.70 mV  1.243%       11.10 mV  1.586%            1.87 mV  2.829% pass
+
+On R14's placed top with the straps at 21.6 um, the top's own drop read
+6.5% (45.5 mV), nearly all in the east strip's rails. The slice alone reads
+1.25% at this activity against its 1.0% share; the sign-off run, with the
+workload's activity, found no IR miss in the slice.
+
 What failed or went unchecked
 -----------------------------
 

@@ -40,7 +40,7 @@ floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 | slice utilization | 48% at RTL freeze | 49.2% placed | R15 |
 | channels between slices | 12 um at most | 11.88 um | R4 |
 | SLVT share | 28% of instances at most | slice 0.6% placed, 1,693 of 87,572 final (1.9%, fill included); top 4.6% placed | R15 |
-| static IR drop | 3% per rail | slice alone: no miss in `signoff run` (R15); sum of both levels not run on R15 (7.8% on R14's placed top at default activity, before the top's M7 pitch was halved) | R15, R14 |
+| static IR drop | 3% per rail | slice: no miss in `signoff run`; sum of both levels 2.92% on VDD, 2.83% on VSS with the top's wires estimated at the tree stage and default activity (`make ir-sum`) | R15 |
 | pre-route RC against extraction | 90% of nets within 10% | slice 47.6% with the fitted RC, 33.5% with the platform's | R15 |
 | global route to extracted WNS | within 30 ps, no endpoint that met failing | slice 29.5 ps apart, 12 endpoints that met 15 ps fail | R15 |
 
