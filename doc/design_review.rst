@@ -130,10 +130,11 @@ the plan and the requirements.
      - The top's static IR drop is analysed with only the top's own cells as
        load, although the slices' power flows through the top mesh.
      - serious
-     - The top's analysis loads each slice with the power from its own
-       sign-off run, at its supply pins.
-     - top-level IR drop run; not built yet, so the rule stands in the
-       specification
+     - The top's analysis loads each slice with the power of the slice's
+       own analysis, at the vias where the top's straps land on its supply
+       pins, and the two levels' drops are added per rail.
+     - ``make ir-sum`` (``tests/ir``), run on R15 with the top estimated at
+       its tree stage
    * - DR-16
      - Eight fetches in flight fill only half the queue, so a vec4 stream
        slows down once the L1 takes more than about 52 cycles.
