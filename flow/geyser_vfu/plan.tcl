@@ -20,6 +20,12 @@ foreach corner {slow fast typ} {
 }
 set plan(macro_gds) [list [file join [file dirname $views] 6_final.gds]]
 
+# The slices' M6 cover as a block obstruction rather than in their LEF, so that the global router
+# leaves M7 open above them. From the LEF, it closed M7 over every slice as well, and all the top's
+# wires between the channels ran through the strips and over the slices on blocked layers (overflow
+# 263,837 on R15's placed top, 181,496 of it on M3).
+set plan(macro_cover_layer) M6
+
 # Clock the slices ahead of the top's registers by the slices' own insertion delay, which their
 # slow views give as 330 to 518 ps (mean flop arrival 502 ps in the slice's clock report, R15), from
 # a tree of their own that starts beside the clock port
@@ -42,6 +48,12 @@ for {set slice 0} {$slice < 8} {incr slice} {
   set y [expr {$edge_margin + (7 - $slice) * ($slice_height + $channel)}]
   lappend plan(macros) [list slice_$slice "^u_slice_$slice\$" vfu_slice R0 $strip $y]
 }
+
+# Target density of global placement. At the flow's 0.62, the coalescer's lane registers and
+# compares packed the west halves of the channels, and global route overflowed there on M2, M4 and
+# M6 in 3,300, 2,500 and 2,100 places, and at 0.40 in 540, 230 and 220 (trial placements of R16,
+# routed while M7 was still closed above the slices).
+set plan(place_density) 0.40
 
 # One-cycle loops held in one box, by register name
 #
@@ -78,9 +90,13 @@ lappend plan(pins) [list shared west M4 $middle_low $middle_high {clk rst_n op_v
 lappend plan(pins) [list return_low east M4 [expr {$middle_low - 55.0}] [expr {$middle_low - 0.5}] {l1rsp_data[255:0]}]
 lappend plan(pins) [list request east M4 $middle_low $middle_high {l1req_valid l1req_ready l1req_addr l1req_tag l1rsp_valid l1rsp_tag l1rsp_credit}]
 lappend plan(pins) [list return_high east M4 [expr {$middle_high + 0.5}] [expr {$middle_high + 55.0}] {l1rsp_data[511:256]}]
-lappend plan(pins) [list scan_in north M5 20.0 150.0 {scan_en scan_in}]
+# Scan ports at the edge nearest their chains: the northern slices' chains (0 to 15) enter and leave
+# on the north edge and the southern slices' (16 to 31) on the south edge, since a southern slice's
+# input from the north edge crossed 600 um of the west strip and missed by 189 ps (R15). The top's own
+# chains (32 to 39) run from north to south across the die.
+lappend plan(pins) [list scan_north north M5 20.0 150.0 {scan_en scan_in[15:0] scan_out[15:0] scan_in[39:32]}]
 lappend plan(pins) [list ring_in north M5 160.0 200.0 {ring_clk ring_rst_n ring_in_valid ring_in_data}]
-lappend plan(pins) [list scan_out south M5 20.0 150.0 {scan_out}]
+lappend plan(pins) [list scan_south south M5 20.0 150.0 {scan_in[31:16] scan_out[31:16] scan_out[39:32]}]
 lappend plan(pins) [list ring_out south M5 160.0 200.0 {ring_out_valid ring_out_data}]
 
 # Scan chains of the top's own flops: first chain number, count and clock

@@ -102,7 +102,11 @@ set modes -timing_driven
 if {$place(routability,$level)} {
   lappend modes -routability_driven
 }
-global_placement {*}$modes -density $place(density) -pad_left $place(padding) -pad_right $place(padding)
+set density $place(density)
+if {[info exists plan(place_density)]} {
+  set density $plan(place_density)
+}
+global_placement {*}$modes -density $density -pad_left $place(padding) -pad_right $place(padding)
 
 # Drop the density limits, which the legaliser would take for full blockages
 foreach blockage $sparse {

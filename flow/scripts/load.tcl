@@ -23,8 +23,49 @@ proc read_physical {} {
     read_lef $lef
   }
   foreach lef $plan(macro_lefs) {
+    if {[info exists plan(macro_cover_layer)]} {
+      set lef [route_view $lef $plan(macro_cover_layer)]
+    }
     read_lef $lef
   }
+}
+
+# Copy of a macro's LEF without its obstruction on one layer, which the level puts back as a block
+# obstruction. The global router also closes the layer above a macro's top obstruction, so with the
+# slices' M6 cover in their own LEF it saw no M7 track over any slice.
+proc route_view {lef layer} {
+  set handle [open $lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set kept {}
+  set in_obs 0
+  set skip 0
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set skip 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set skip [expr {$name eq $layer}]
+      if {$skip} {
+        incr dropped
+      }
+    }
+    if {!$skip} {
+      lappend kept $line
+    }
+  }
+  if {$dropped == 0} {
+    error "macros: $lef has no $layer obstruction to move"
+  }
+  set copy [file join $::build setup [file rootname [file tail $lef]].route.lef]
+  set handle [open $copy w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+  puts "macros: $copy leaves the $layer cover to the block"
+  return $copy
 }
 
 # Read the timing views of one corner or several, cells first and macros after

@@ -38,4 +38,18 @@ foreach net {VDD VSS} {
 }
 puts "power: grid checked on VDD and VSS"
 
+# Cover each macro on the layer that its route view leaves open, after the grid has reached its pins
+if {[info exists plan(macro_cover_layer)]} {
+  set layer [[ord::get_db_tech] findLayer $plan(macro_cover_layer)]
+  set covered 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $plan(macro_masters)} {
+      set box [$inst getBBox]
+      odb::dbObstruction_create [ord::get_db_block] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      incr covered
+    }
+  }
+  puts "macros: $covered macros covered on $plan(macro_cover_layer)"
+}
+
 save_stage 2_pdn

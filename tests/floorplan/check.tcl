@@ -41,8 +41,8 @@ set target(edges,vfu_slice) {
 set target(edges,geyser_vfu) {
   west {clk rst_n op_* wb_*}
   east {l1req_* l1rsp_*}
-  north {ring_clk ring_rst_n ring_in_* scan_en scan_in*}
-  south {ring_out_* scan_out*}
+  north {ring_clk ring_rst_n ring_in_* scan_en scan_in* scan_out*}
+  south {ring_out_* scan_in* scan_out*}
 }
 set target(macros,vfu_slice) {fakeram7_64x256 4 fakeram7_128x64 2}
 set target(macros,geyser_vfu) {vfu_slice 8}
@@ -64,17 +64,19 @@ proc layer_rank {name} {
   return [lsearch -exact $tech(routing_layers) $name]
 }
 
-# Edge that a port pattern belongs to
-proc target_edge {level port} {
+# Edges that a port may sit on (the scan ports of the top on the north and the south edge)
+proc target_edges {level port} {
   global target
+  set edges {}
   foreach {edge patterns} $target(edges,$level) {
     foreach pattern $patterns {
       if {[string match $pattern $port]} {
-        return $edge
+        lappend edges $edge
+        break
       }
     }
   }
-  return ""
+  return $edges
 }
 
 # Hold a settings file to the targets
@@ -108,7 +110,7 @@ proc check_settings {level plan_file label} {
     lassign $group name edge layer start end patterns
     foreach pattern $patterns {
       set port [lindex [split $pattern {[}] 0]
-      if {[target_edge $level $port] ne $edge} {
+      if {$edge ni [target_edges $level $port]} {
         set edges_ok 0
         set bad "$pattern on $edge"
       }
@@ -225,7 +227,7 @@ proc check_database {level} {
       continue
     }
     set name [$bterm getName]
-    set expected [target_edge $level [lindex [split $name {[}] 0]]
+    set expected [target_edges $level [lindex [split $name {[}] 0]]
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         set edge ""
@@ -233,7 +235,7 @@ proc check_database {level} {
         if {[$box xMax] == [$die xMax]} {set edge east}
         if {[$box yMax] == [$die yMax]} {set edge north}
         if {[$box yMin] == [$die yMin]} {set edge south}
-        if {$edge ne $expected} {
+        if {$edge ni $expected} {
           lappend wrong "$name on '$edge'"
         }
         if {[layer_rank [[$box getTechLayer] getName]] > [layer_rank $target(top_layer,$level)]} {
