@@ -59,13 +59,16 @@ set plan(place_density) 0.40
 #
 # The coalescer's pick-compare-clear loop runs from the heads of one address set to the heads of
 # both. Placed freely, its 874 cells followed the lane registers over four channels, and the loop
-# crossed slices on M7 ten times through wire buffers (WNS -76.7 ps, run R14). The box is the
-# middle channel above the address pins, inside the slices' keep-outs.
-set loop_y0 [expr {$edge_margin + 4 * $slice_height + 3 * $channel + $plan(macro_halo)}]
-set loop_y1 [expr {$loop_y0 + $channel - 2 * $plan(macro_halo)}]
+# crossed slices on M7 ten times through wire buffers (WNS -76.7 ps, run R14). In a box of the middle
+# channel (80 to 150 um in R15, 80 to 190 um in a trial of R16), about 500 nets ran between the box
+# and the coalescer cells west of it and overflowed the channel at the box's west end. The box is
+# therefore the west strip at mid-height, where those cells sit beside it and wires leave it on
+# every side.
+set loop_y0 [expr {$edge_margin + 4 * $slice_height + 3 * $channel - 35.0}]
+set loop_y1 [expr {$loop_y0 + 70.0 + $channel}]
 set plan(loop_regions) [list \
   [list coalescer_heads {u_coalescer.g_set*.u_set.heads* u_coalescer.g_set*.u_set.empty_fetch* u_coalescer.g_set*.u_set.first*} \
-    [list 80.0 $loop_y0 150.0 $loop_y1]]]
+    [list 1.5 $loop_y0 [expr {$strip - $plan(macro_halo) - 0.5}] $loop_y1]]]
 
 # Pins by interface, edge, layer and span in um
 #
