@@ -188,6 +188,17 @@ without macros.
      - slice 0 router markers, DRC and LVS clean
      - slice 6,190 final (sign-off)
      - `R15 <R15_slice_channel_and_top_trunk.rst>`_
+   * - R16
+     - top
+     - d019c85, M = 2
+     - global route converged; stopped before detailed routing on timing
+     - -1.2 placed, -117.3 after the tree, -130.1 at global route after repair
+     - -0.001 placed, -7.4 after the tree, -7.3 at global route after repair
+     - -51.9 fast after the tree, -137.4 slow at global route before repair
+     - 0 (the flow's stage)
+     - not routed
+     - 8,907 placed
+     - `R16 <R16_top_route_view_and_west_loop_box.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -203,4 +214,6 @@ function checks on the tree of the commit that added its record. R14 ran the
 flow of 9916d8b and its route stage fix in the working tree, with eight
 threads for the slice and four for the top. R15 ran the flow of commits 90059a7 to
 cf289b6 in the working tree, with eight threads for both levels and four
-for the slice's sign-off run.
+for the slice's sign-off run. R16 ran the top alone, on R15's slice and views,
+with the flow of 76a2488 and 7601465 and eight threads; its trial
+placements ran outside the flow with four.

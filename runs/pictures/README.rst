@@ -38,3 +38,11 @@ databases by the same stages and scaled the same way.
 global route of R15's tree-stage database (congestion allowed, three extra
 iterations), saved the way ``flow/scripts/global_route.tcl`` saves it and
 scaled like the top's placement picture.
+
+In run R16 the top's placement (``geyser_vfu_place.png``) was drawn again by
+its detailed placement stage, and ``geyser_vfu_cts.png`` was added, the
+picture that ``flow/scripts/cts.tcl`` saves as
+``build/geyser_vfu/reports/geyser_vfu.cts.png``, scaled like the placement
+picture. ``geyser_vfu_global_route.png`` stays R15's congestion map: R16's
+global route stage converged without overflow and had not saved its own
+picture when the run was stopped.

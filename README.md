@@ -14,32 +14,34 @@ the placement target. The slice is routed to GDS without a router, DRC or
 LVS error and has been through `signoff run`, which still finds 93.4 ps of
 setup and 9.2 ps of hold missing after extraction, slew misses and a wide
 clock tree (R15). The top is placed on the routed slice's views with its
-worst path 1.9 ps inside the clock, and has a clock tree that clocks the
-slices ahead of its registers by the slices' own insertion delay; its
-global route overflows in the channels and the east strip, so it is not
-routed yet.
+worst path 1.2 ps outside the clock, has a clock tree that clocks the
+slices ahead of its registers by the slices' own insertion delay, and
+routes globally without overflow (R16); its timing at global route is
+130 ps short, so it is not routed in detail yet.
 
 ![vfu_slice final layout, run R15](runs/pictures/vfu_slice_final.png)
 
 ## Targets and results
 
-The physical figures come from run R15, on the RTL of commit `d019c85`
-(M = 2) with the flow of commits `90059a7` to `9ab73c7`; the function figures
+The slice's physical figures come from run R15, on the RTL of commit
+`d019c85` (M = 2) with the flow of commits `90059a7` to `9ab73c7`, and the
+top's from run R16, on the same RTL and R15's slice, with the flow of
+commits `76a2488` and `7601465`; the function figures
 come from R13, on commit `d019c85`, and the bench's new staging-buffer test
 (`9cc85be`). The channel width comes from R4 on `9bfdeac`, whose top
 floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route, -93.4 ps extracted (`signoff run`, 40 of 12,857 endpoints, TNS -855 ps; hold -9.2 ps at FF); top: +1.9 ps placed (ideal clocks; target -50 ps), -189.2 ps after the tree and its repair (hold +9.9 ps), -279.0 ps at a diagnostic global route with overflow | R15 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route, -93.4 ps extracted (`signoff run`, 40 of 12,857 endpoints, TNS -855 ps; hold -9.2 ps at FF); top: -1.2 ps placed (ideal clocks; target -50 ps), -117.3 ps after the tree and its repair (hold -51.9 ps at FF), -130.1 ps at global route after setup repair (hold -137.4 ps before hold repair) | R15, R16 |
 | return latency, last beat to first writeback | 11 cycles at most | 9 cycles (`FIGURE return_latency`) | bench `test=workload`, R13 |
 | coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 (`FIGURE vec4_cycles`); 8 at M = 4 | bench `test=workload`, R13 |
 | merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
 | slice instances (estimate 25,000) | 50,000 planned size | 30,994 after synthesis, 36,856 placed, 42,556 at global route | R12, R15 |
-| top's own instances (estimate 14,000) | 28,000 planned size (42,000 at synthesis) | 41,884 after synthesis, 63,462 placed | R12, R15 |
+| top's own instances (estimate 14,000) | 28,000 planned size (42,000 at synthesis) | 41,884 after synthesis, 64,180 placed | R12, R16 |
 | slice utilization | 48% at RTL freeze | 49.2% placed | R15 |
 | channels between slices | 12 um at most | 11.88 um | R4 |
-| SLVT share | 28% of instances at most | slice 0.6% placed, 1,693 of 87,572 final (1.9%, fill included); top 4.6% placed | R15 |
+| SLVT share | 28% of instances at most | slice 0.6% placed, 1,693 of 87,572 final (1.9%, fill included); top 5.3% placed | R15, R16 |
 | static IR drop | 3% per rail | slice: no miss in `signoff run`; sum of both levels 2.92% on VDD, 2.83% on VSS with the top's wires estimated at the tree stage and default activity (`make ir-sum`) | R15 |
 | pre-route RC against extraction | 90% of nets within 10% | slice 47.6% with the fitted RC, 33.5% with the platform's | R15 |
 | global route to extracted WNS | within 30 ps, no endpoint that met failing | slice 29.5 ps apart, 12 endpoints that met 15 ps fail | R15 |
@@ -61,9 +63,11 @@ Closed:
   floorplan check in `tests/floorplan/`, the clock tree (with SRAMs clocked
   early in the slice, and a trunk of its own for the slices at the top),
   global and detailed route, final and GDS stages.
-- Both levels place within the target at 1.0 GHz (R15): the slice at
-  +60.1 ps, the top at +1.9 ps with its coalescer loop held in the middle
-  channel at global placement.
+- Both levels place within the target at 1.0 GHz: the slice at +60.1 ps
+  (R15), the top at -1.2 ps with its coalescer loop held in the west strip
+  at global placement (R16).
+- The top's global route converges without overflow, with M7 open above
+  the slices to the router and the top placed at a density of 0.40 (R16).
 - The slice routes to the end with no violation, and its GDS passes DRC
   and LVS in `signoff run` (R15).
 - The merge width of 2, which brings the slice nearest its estimate (R12,
@@ -85,13 +89,12 @@ Open (each stands in `signoff/pending`):
   worst on the beat's write fan-out across the queue channel; flops spread
   over 185.5 ps. The ECO stage that was to mend these is written but its
   reroute does not yet converge, so it is not in the flow.
-- The top after its tree and repair: -189.2 ps on the southern slices'
-  scan inputs in functional mode, whose pins the plan puts on the north
-  edge 600 um away (hold met after 8,953 hold buffers). Its global route
-  overflows (283,406 in a diagnostic run, mostly on M3 and M5 in the west
-  halves of the channels, the middle channel and the east strip at
-  mid-height), so it is not routed, and its GDS, sign-off run, flat timing
-  and RC checks are not run.
+- The top's clock tree spreads its flops over 707 ps, and the global
+  router lengthens the tree's nets past their estimate (11.9 fF estimated,
+  32.6 fF routed on one branch of the coalescer's line clock). At global
+  route, setup is -130.1 ps after repair and hold -137.4 ps before it, so
+  the top is not routed in detail, and its GDS, sign-off run, flat timing
+  and RC checks are not run (R16).
 - The fitted RC reaches 47.6% of nets against 90%, and the flow does not use
   it yet.
 - New repair buffers have no supply connection until the final stage, which
