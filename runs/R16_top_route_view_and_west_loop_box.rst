@@ -126,6 +126,9 @@ most of the rest sit at the slices' west-edge pins:
    * - first timing at global route, slow setup / hold
      - not reached
      - -189.0 / -137.4 ps
+   * - after repair at global route, slow setup / hold slow / hold fast
+     - not reached
+     - -174.4 / +19.0 / -3.2 ps
 
 The scan pins
 -------------
@@ -157,6 +160,11 @@ routed:
                    23.4    1.3  980.8 ^ u_coalescer.g_set[1].u_set.line[30]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
                                -137.4   slack (VIOLATED)
 
+A global route of the same database without extra iterations
+(``-congestion_iterations 0``, congestion allowed) put 13.9 fF on that net
+and clocked the register at 897.4 ps (hold -53.7 ps), so it is the
+iterations that clear overflow which lengthen the tree's nets.
+
 The stage's repair then read:
 
 .. code-block:: text
@@ -167,16 +175,34 @@ The stage's repair then read:
    [INFO RSZ-0046] Found 4777 endpoints with hold violations.
 
 Setup repair stopped at -130.1 ps (the merge sequencer's outputs to the
-northern slices), and hold repair on the routed parasitics had made no
-reported progress on its 4,777 endpoints after 40 minutes. With setup past
-the 70 ps from which detailed routing may start, the top was not routed in
-detail, and it has no GDS or sign-off run.
+northern slices). Hold repair on the routed parasitics took 61 minutes on
+its 4,777 endpoints, resized 268 cells and added one buffer, and the stage
+ended on its start check:
+
+.. code-block:: text
+
+       final |     268 |       1 |            0 |    +0.2% |  -4.416 | -37.490 | u_l1_return.in_select[22]$_SDFF_PN0_/D
+   cells: global_route 84433 instances, 8849 flops, 283 clock gates, 33905 buffers, 5813 inverters, 8 macros, 4193 SLVT
+   timing: global_route slow setup WNS -174.4 ps TNS -11907.5 ps hold WNS 19.0 ps TNS 0.0 ps
+   timing: global_route fast setup WNS 136.9 ps TNS 0.0 ps hold WNS -3.2 ps TNS -32.3 ps
+   Error: global_route.tcl, 54 timing: setup -174.4 ps, hold -3.2 ps at global route, past the 70 ps that detailed routing may start from
+
+The worst setup path now starts at a coalescer register clocked 1,069.7 ps
+after the clock port (``base_upper[6]`` to ``match_held[12]``). With setup
+past the 70 ps from which detailed routing may start, the top was not
+routed in detail, and it has no GDS or sign-off run. The stage saved
+``5_global_route_failed.odb`` and its congestion map
+(``geyser_vfu_global_route.png`` in ``runs/pictures``).
 
 Open
 ----
 
 - The top's own tree spreads its flops from 300 to 1,007 ps at the slow
-  corner (707 ps, against the skew limit of 100 ps), and the global router
-  lengthens its nets past their estimate. The tree and the routing of its
-  nets are the next work at the top, ahead of its detailed route.
+  corner (707 ps, against the skew limit of 100 ps), and the global
+  router's overflow iterations lengthen its nets past their estimate. The
+  tree and the routing of its nets are the next work at the top, ahead of
+  its detailed route.
+- The top's database holds the route view of the slice master, whose M6
+  cover is a block obstruction instead. No detailed route, GDS or sign-off
+  run has read such a database yet.
 - The slice's routed database, views and sign-off figures are R15's.

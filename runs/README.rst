@@ -192,9 +192,9 @@ without macros.
      - top
      - d019c85, M = 2
      - global route converged; stopped before detailed routing on timing
-     - -1.2 placed, -117.3 after the tree, -130.1 at global route after repair
-     - -0.001 placed, -7.4 after the tree, -7.3 at global route after repair
-     - -51.9 fast after the tree, -137.4 slow at global route before repair
+     - -1.2 placed, -117.3 after the tree, -174.4 at global route after repair
+     - -0.001 placed, -7.4 after the tree, -11.9 at global route after repair
+     - -51.9 fast after the tree, -3.2 fast at global route after repair
      - 0 (the flow's stage)
      - not routed
      - 8,907 placed

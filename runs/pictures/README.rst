@@ -43,6 +43,8 @@ In run R16 the top's placement (``geyser_vfu_place.png``) was drawn again by
 its detailed placement stage, and ``geyser_vfu_cts.png`` was added, the
 picture that ``flow/scripts/cts.tcl`` saves as
 ``build/geyser_vfu/reports/geyser_vfu.cts.png``, scaled like the placement
-picture. ``geyser_vfu_global_route.png`` stays R15's congestion map: R16's
-global route stage converged without overflow and had not saved its own
-picture when the run was stopped.
+picture. R15's congestion map, with its overflow in the channels and the
+east strip, is now ``geyser_vfu_global_route_r15.png``, and
+``geyser_vfu_global_route.png`` is R16's, which the top's global route stage
+saved after its repair (no overflow; the slices read as full because every
+layer below M7 is closed above them), scaled the same way.

@@ -17,7 +17,7 @@ clock tree (R15). The top is placed on the routed slice's views with its
 worst path 1.2 ps outside the clock, has a clock tree that clocks the
 slices ahead of its registers by the slices' own insertion delay, and
 routes globally without overflow (R16); its timing at global route is
-130 ps short, so it is not routed in detail yet.
+174 ps short, so it is not routed in detail yet.
 
 ![vfu_slice final layout, run R15](runs/pictures/vfu_slice_final.png)
 
@@ -33,7 +33,7 @@ floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route, -93.4 ps extracted (`signoff run`, 40 of 12,857 endpoints, TNS -855 ps; hold -9.2 ps at FF); top: -1.2 ps placed (ideal clocks; target -50 ps), -117.3 ps after the tree and its repair (hold -51.9 ps at FF), -130.1 ps at global route after setup repair (hold -137.4 ps before hold repair) | R15, R16 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route, -93.4 ps extracted (`signoff run`, 40 of 12,857 endpoints, TNS -855 ps; hold -9.2 ps at FF); top: -1.2 ps placed (ideal clocks; target -50 ps), -117.3 ps after the tree and its repair (hold -51.9 ps at FF), -174.4 ps at global route after repair (hold +19.0 ps, -3.2 ps at FF) | R15, R16 |
 | return latency, last beat to first writeback | 11 cycles at most | 9 cycles (`FIGURE return_latency`) | bench `test=workload`, R13 |
 | coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 (`FIGURE vec4_cycles`); 8 at M = 4 | bench `test=workload`, R13 |
 | merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
@@ -92,9 +92,9 @@ Open (each stands in `signoff/pending`):
 - The top's clock tree spreads its flops over 707 ps, and the global
   router lengthens the tree's nets past their estimate (11.9 fF estimated,
   32.6 fF routed on one branch of the coalescer's line clock). At global
-  route, setup is -130.1 ps after repair and hold -137.4 ps before it, so
-  the top is not routed in detail, and its GDS, sign-off run, flat timing
-  and RC checks are not run (R16).
+  route, after repair, setup is -174.4 ps and hold -3.2 ps at the fast
+  corner, so the top is not routed in detail, and its GDS, sign-off run,
+  flat timing and RC checks are not run (R16).
 - The fitted RC reaches 47.6% of nets against 90%, and the flow does not use
   it yet.
 - New repair buffers have no supply connection until the final stage, which
