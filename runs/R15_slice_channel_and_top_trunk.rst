@@ -218,7 +218,7 @@ congestion allowed (``global_route -allow_congestion
    Total         10186155       2453622           24.09%            22 / 17 / 283406
    timing: global_route_diagnostic default setup WNS -279.0 ps TNS -11125.3 ps hold WNS -46.4 ps
 
-``geyser_vfu_global_route.png`` in ``runs/pictures`` is its congestion map.
+``geyser_vfu_global_route_r15.png`` in ``runs/pictures`` is its congestion map.
 The overflow lies in the west halves of the channels between the slices,
 where the coalescer's lane registers and compares sit above each slice's
 address pins, in the middle channel, along the west strip and in the east
