@@ -187,8 +187,19 @@ ended on its start check:
    timing: global_route fast setup WNS 136.9 ps TNS 0.0 ps hold WNS -3.2 ps TNS -32.3 ps
    Error: global_route.tcl, 54 timing: setup -174.4 ps, hold -3.2 ps at global route, past the 70 ps that detailed routing may start from
 
-The worst setup path now starts at a coalescer register clocked 1,069.7 ps
-after the clock port (``base_upper[6]`` to ``match_held[12]``). With setup
+The worst setup paths now start at registers that the tree clocks late:
+
+.. code-block:: text
+
+   -174.4 u_coalescer.base_upper[6]$_DFFE_PP_ u_coalescer.match_held[13]$_DFF_P_
+   -171.5 u_l1_return.in_tag[4]$_SDFF_PN0_ u_slice_0
+   -160.7 u_l1_return.in_tag[4]$_SDFF_PN0_ u_slice_1
+   -151.8 u_l1_return.in_tag[4]$_SDFF_PN0_ u_slice_7
+
+The coalescer's base register is clocked 1,069.7 ps after the clock port,
+and the L1 return's tag register in the east strip feeds every slice's
+merge inputs, which the slices capture about 500 ps earlier in their own
+clock than the top's mean flop. With setup
 past the 70 ps from which detailed routing may start, the top was not
 routed in detail, and it has no GDS or sign-off run. The stage saved
 ``5_global_route_failed.odb`` and its congestion map
