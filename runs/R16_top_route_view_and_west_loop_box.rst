@@ -196,10 +196,12 @@ The worst setup paths now start at registers that the tree clocks late:
    -160.7 u_l1_return.in_tag[4]$_SDFF_PN0_ u_slice_1
    -151.8 u_l1_return.in_tag[4]$_SDFF_PN0_ u_slice_7
 
-The coalescer's base register is clocked 1,069.7 ps after the clock port,
-and the L1 return's tag register in the east strip feeds every slice's
-merge inputs, which the slices capture about 500 ps earlier in their own
-clock than the top's mean flop. With setup
+The coalescer's base register is clocked 1,069.7 ps after the clock port.
+The L1 return's tag register in the east strip is clocked at 899.5 ps and
+feeds every slice's merge inputs, whose setup the slice's view counts from
+the slice's clock pin (slice 0's pin at 287.6 ps, setup 71.4 ps at
+``merge_bypass``), so the path has about 390 ps for 590 ps of logic and
+wire. With setup
 past the 70 ps from which detailed routing may start, the top was not
 routed in detail, and it has no GDS or sign-off run. The stage saved
 ``5_global_route_failed.odb`` and its congestion map
