@@ -199,9 +199,9 @@ The worst setup paths now start at registers that the tree clocks late:
 The coalescer's base register is clocked 1,069.7 ps after the clock port.
 The L1 return's tag register in the east strip is clocked at 899.5 ps and
 feeds every slice's merge inputs, whose setup the slice's view counts from
-the slice's clock pin (slice 0's pin at 287.6 ps, setup 71.4 ps at
-``merge_bypass``), so the path has about 390 ps for 590 ps of logic and
-wire. With setup
+the slice's clock pin (slice 0's pin at 287.6 ps, and the view lets data
+reach ``merge_bypass`` 71.4 ps after it). The data must arrive by
+1,328.9 ps, 429 ps after the launch, and takes 590 ps of logic and wire. With setup
 past the 70 ps from which detailed routing may start, the top was not
 routed in detail, and it has no GDS or sign-off run. The stage saved
 ``5_global_route_failed.odb`` and its congestion map
