@@ -103,6 +103,10 @@ $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),5_global
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),5_route,5_global_route.odb,route)))
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),6_final,5_route.odb,final)))
 
+# Post-route ECO on the routed database. The final stage still reads 5_route.odb, so the ECO's
+# database is not yet in the hand-off views.
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),5_eco,5_route.odb,eco)))
+
 # Final views that the final stage writes beside its database, and the GDS stream
 define final_rules
 $(addprefix $(BUILD)/$(1)/6_final.,v def sdc spef): $(BUILD)/$(1)/6_final.odb ;
@@ -147,7 +151,7 @@ $(SLICE_VIEWS)/vfu_slice_%.lib: $(SLICE_VIEWS)/abstract.sig
 $(SLICE_VIEWS)/vfu_slice.lef: $(SLICE_VIEWS)/vfu_slice_slow.lib ;
 
 # Level targets
-.PHONY: slice-setup slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-abstract
+.PHONY: slice-setup slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-abstract slice-eco
 slice-setup: $(BUILD)/vfu_slice/setup/technology.tcl
 slice-synth: $(BUILD)/vfu_slice/1_synth.v
 slice-floorplan: $(BUILD)/vfu_slice/2_macros.odb
@@ -157,6 +161,7 @@ slice-cts: $(BUILD)/vfu_slice/4_cts.odb $(BUILD)/vfu_slice/reports/4_cts.clock.r
 slice-route: $(BUILD)/vfu_slice/5_route.odb
 slice-final: $(addprefix $(BUILD)/vfu_slice/6_final.,gds v def sdc spef) $(BUILD)/vfu_slice/reports/6_final.clock.rpt
 slice-abstract: $(addprefix $(SLICE_VIEWS)/,vfu_slice.lef vfu_slice_slow.lib vfu_slice_fast.lib vfu_slice_typ.lib)
+slice-eco: $(BUILD)/vfu_slice/5_eco.odb
 
 # Sign-off run of the slice on the routed results, in its own folder
 .PHONY: slice-signoff

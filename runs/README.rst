@@ -199,6 +199,17 @@ without macros.
      - not routed
      - 8,907 placed
      - `R16 <R16_top_route_view_and_west_loop_box.rst>`_
+   * - R17
+     - slice
+     - d019c85, M = 2
+     - post-route ECO on R15's route, rerouted clean (not yet in the final stage)
+     - -78.5 extracted
+     - -0.382 extracted
+     - +1.0 fast extracted
+     - 
+     - 0 router markers
+     - 
+     - `R17 <R17_slice_eco.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -216,4 +227,5 @@ threads for the slice and four for the top. R15 ran the flow of commits 90059a7 
 cf289b6 in the working tree, with eight threads for both levels and four
 for the slice's sign-off run. R16 ran the top alone, on R15's slice and views,
 with the flow of 76a2488 and 7601465 and eight threads; its trial
-placements ran outside the flow with four.
+placements ran outside the flow with four. R17 ran the ECO stage of its
+commit on a copy of R15's routed slice with four threads.

@@ -1,0 +1,509 @@
+# Post-route ECO
+source [file join [file dirname [info script]] load.tcl]
+set clock_tree_built 1
+set eco_script [file normalize [info script]]
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "stage"}]
+set before_spef [file join $build eco_before.spef]
+set edited [file join $build 5_eco_edited.odb]
+
+# Run a script in an openroad session of its own, with this stage's environment
+proc run_session {name lines} {
+  set script [report_file $name.tcl]
+  write_report $name.tcl [join $lines "\n"]
+  puts "stage: session $name"
+  exec openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+}
+
+# Extract a database with the kit's rules. Extraction orders the block's wires in place, and the
+# detailed router then routes every net again over its old wires, so it never runs in the session
+# that routes.
+proc extract {database spef} {
+  global build tech
+  file delete $spef
+  run_session $database.extract [list "set_thread_count $::env(THREADS)" \
+    "read_db [file join $build $database.odb]" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $tech(rcx_rules)" \
+    "write_spef $spef"]
+  if {![file exists $spef]} {
+    error "stage: extraction of $database.odb wrote no SPEF"
+  }
+}
+
+# Count the violators of a report_check_types report by section, and stop on any line that is not
+# a heading, a column title or a violator
+proc count_violators {report} {
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set section ""
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    set text [string trim $line]
+    if {$text eq "" || [string match "Pin *" $text] || [regexp {^-+$} $text]} {
+      continue
+    }
+    if {[regexp {^max (slew|capacitance|fanout)$} $text -> section]} {
+      continue
+    }
+    if {$section ne "" && [string match "*(VIOLATED)" $text]} {
+      dict incr counts $section
+      continue
+    }
+    error "check: unexpected line in $report: $line"
+  }
+  return $counts
+}
+
+# Time a database one corner per session, as sign-off does: read the parasitics after the SDC has
+# set the port budgets from the tree, then read the SDC again
+proc time_corners {database spef} {
+  global project
+  foreach corner {slow fast} {
+    set name $database.$corner
+    file delete [report_file $name.electrical.rpt]
+    run_session $name.timing [list "source [file join $project flow scripts load.tcl]" \
+      "set clock_tree_built 1" \
+      "load_stage $database $corner" \
+      "read_spef $spef" \
+      "read_constraints" \
+      "set_propagated_clock \[all_clocks\]" \
+      "report_timing_summary $name" \
+      "report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file $name.electrical.rpt]"]
+    if {![file exists [report_file $name.electrical.rpt]]} {
+      error "check: the $corner session of $database wrote no electrical report"
+    }
+    set counts [count_violators [report_file $name.electrical.rpt]]
+    puts "check: $name [dict get $counts slew] slew, [dict get $counts capacitance] capacitance,\
+      [dict get $counts fanout] fanout violations"
+  }
+}
+
+# Nets that the router must wire
+proc signal_net {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+    && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+}
+
+# Run a step of this script in an openroad session of its own and return its exit status
+proc run_step {name} {
+  global eco_script
+  puts "stage: step $name"
+  if {[catch {exec env ECO_STEP=$name openroad -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr} \
+      message options]} {
+    set code [dict get $options -errorcode]
+    if {[lindex $code 0] ne "CHILDSTATUS"} {
+      error "stage: step $name did not run: $message"
+    }
+    return [lindex $code 2]
+  }
+  return 0
+}
+
+# Run the stage as a sequence of sessions. The edits need both corners' timing (about 3 GB), and
+# the router another 7.5 GB, so neither shares a session. Routed in the session of the edits, and
+# again there after a stop on DRT-1231, the slice stalled at 1,587 violations in the fifteenth
+# iteration, where the same guides read back in a new session were at 487 after four.
+if {$step eq "stage"} {
+  # Check the counter on a report with a violator that lacks its mark
+  set unparsed [file join $project tests cases eco_electrical_unparsed electrical.rpt]
+  if {![file exists $unparsed]} {
+    error "check: $unparsed does not exist"
+  }
+  if {![catch {count_violators $unparsed} message]} {
+    error "check: $unparsed was counted as $message"
+  }
+  if {![string match "check: unexpected line*" $message]} {
+    error "check: $unparsed failed for another reason: $message"
+  }
+  puts "check: bad electrical report refused, $message"
+
+  # Time the routed database
+  extract 5_route $before_spef
+  time_corners 5_route $before_spef
+
+  # Edit, then route until the router finds access to every pin
+  if {[run_step edit] != 0} {
+    error "stage: the edits failed"
+  }
+  set attempt 1
+  while {[set status [run_step route]] == 3 && $attempt < 4} {
+    incr attempt
+  }
+  if {$status != 0} {
+    error "stage: detailed route failed after $attempt attempts"
+  }
+
+  # Time the result on a fresh extraction, one corner per session
+  set eco_spef [file join $build eco.spef]
+  extract 5_eco $eco_spef
+  time_corners 5_eco $eco_spef
+  puts "stage: eco done after [expr {[clock seconds] - $stage_start}] s"
+  exit
+}
+
+# Route in detail from the edited database. The router can stop on a pin without access
+# (DRT-1231) on a net that was not touched, such as a scan enable pin of the bypass register on
+# R15. Destroy that net's wires in the edited database and leave the next attempt to a new session.
+if {$step eq "route"} {
+  read_db $edited
+  set block [ord::get_db_block]
+  set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
+  set route_options [list -verbose 1 -droute_end_iter 20 -output_drc [report_file eco.drc.rpt]]
+  set log [report_file eco.route.log]
+  if {[catch {tee -file $log [concat detailed_route $route_options]}]} {
+    set handle [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {[llength $pins] == 0} {
+      puts "stage: detailed route failed, see $log"
+      exit 1
+    }
+    foreach {- pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map [list "\\" ""] $pin]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts "stage: no net found on $pin"
+        exit 1
+      }
+      set net [$iterm getNet]
+      puts "stage: $pin has no access point, destroying the wires of [$net getName]"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    write_db $edited
+    exit 3
+  }
+
+  # Repair antennas on a route that the router finished
+  set round 0
+  set violations [check_antennas -report_file [report_file eco.antenna.rpt]]
+  set capped [expr {[detailed_route_num_drvs] > 0}]
+  while {!$capped && $violations > 0 && $round < $route(antenna_rounds)} {
+    incr round
+    puts "check: antenna round $round, $violations nets"
+    repair_antennas
+    detailed_route {*}$route_options
+    set violations [check_antennas -report_file [report_file eco.antenna.rpt]]
+    set capped [expr {[detailed_route_num_drvs] > 0}]
+  }
+  puts "check: $violations antenna violations after $round repair rounds"
+
+  # Count what the router's checker left
+  set markers 0
+  set handle [open [report_file eco.drc.rpt]]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $handle
+  puts "check: $markers routing violations"
+
+  # Count the nets that the router left without wires
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[signal_net $net] && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts "check: $unrouted signal nets without wires"
+  report_cell_kinds eco
+  save_stage 5_eco
+  exit
+}
+
+# Edit the routed database
+if {$step ne "edit"} {
+  error "stage: no step $step"
+}
+
+# Load both corners with the extracted parasitics, and read the SDC again after them. Estimate
+# every net from placement first, so that the nets the repairs change are estimated again rather
+# than timed by wire load models (EST-0027).
+load_stage 5_route {slow fast}
+set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
+estimate_parasitics -placement
+read_parasitics $before_spef
+read_constraints
+set_propagated_clock [all_clocks]
+report_timing_summary eco_before
+set block [ord::get_db_block]
+
+# Rename the nets that share an instance's name. The SPEF reader takes their internal nodes for pins
+# of that instance and leaves the nets without parasitics.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "stage: renamed net [$net getName] to [$net getName]_net"
+    $net rename "[$net getName]_net"
+  }
+}
+
+# Keep every instance's master and place and every net's pins, to find what the ECO changes
+set before_insts [dict create]
+set before_nets [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
+}
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict set before_nets [$net getName] [lsort $pins]
+}
+
+# Track the nets that the edits touch in the global router, with the flow's layer adjustments.
+# Without it, the router's callbacks crash on the first resized cell (signal 11 in addDirtyNet). The
+# resizer then destroys the wires of every net that it changes.
+foreach {layers adjustment} $route(adjustment) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -start_incremental
+
+# Leave the slew and capacitance misses to the flow before routing. On R15, repair_design buffered
+# 208 nets for them (most of them high-fanout select nets and the beat's write fan-out), and with
+# those nets to reroute the router's first iteration stood at 7,862 violations at 60%, against
+# 1,702 at 50% without them.
+
+# Repair setup with the global route's margin, by sizing and Vt swap alone. Removing buffers took
+# out hold buffers, and hold repair then padded an input port path past its setup slack. Without
+# a repair_design before it, rebuffering crashed in the global router (signal 11 in
+# getPinGridPositions).
+repair_timing -setup -setup_margin $margin(route) -repair_tns 100 -sequence sizeup,vt_swap
+report_cell_kinds eco_setup
+report_timing_summary eco_setup
+
+# Undo an inserted buffer, putting its loads back on its input net
+proc remove_inserted {name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set input [[lindex [$buffer getITerms] 0] getNet]
+  set output ""
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    } elseif {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    }
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Delay the clock of capture flops that still miss setup, one buffer at a time, while the paths that
+# the flop launches keep the setup margin and its own input keeps the hold margin. The cone from
+# the writeback command register to lane 3's converter is launched from an ungated flop that the
+# tree clocks about 90 ps after the converter's gated flops, and the launch side cannot move
+# because the register's input port leaves it under 15 ps.
+set skew_cell [lindex $tech(cts_buffers) 0]
+set skew_cost 25
+set late_pins {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin(route)] {
+  lappend late_pins [get_property $path endpoint]
+}
+set skewed 0
+foreach pin $late_pins {
+  set flop [get_full_name [$pin instance]]
+  set clock_pin [get_pins -quiet $flop/CLK]
+  set outputs [get_pins -quiet $flop/Q*]
+  if {$clock_pin eq "" || $outputs eq ""} {
+    continue
+  }
+  for {set step 0} {$step < 3 && [get_property $pin slack_max] < $margin(route)} {incr step} {
+    set before [get_property $pin slack_max]
+    set launched [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]]
+    if {$launched < $margin(route) + $skew_cost || [get_property $pin slack_min] < $margin(hold) + $skew_cost} {
+      break
+    }
+    set name [get_full_name [insert_buffer -buffer_cell $skew_cell -load_pins [get_full_name $clock_pin] \
+      -buffer_name eco_skew -net_name eco_skew_net]]
+    set launched [tcl::mathfunc::min {*}[lmap output $outputs {get_property $output slack_max}]]
+    if {$launched < $margin(route) || [get_property $pin slack_min] < $margin(hold)
+        || [get_property $pin slack_max] <= $before} {
+      remove_inserted $name
+      break
+    }
+    incr skewed
+  }
+}
+puts "cells: [llength $late_pins] endpoints under the setup margin, $skewed clock buffers added before them"
+if {$skewed > 0} {
+  repair_timing -setup -setup_margin $margin(route) -repair_tns 100 -sequence sizeup,vt_swap
+}
+report_timing_summary eco_skew
+
+# Repair hold at both corners
+repair_hold
+
+# Mend the hold endpoints that repair_hold leaves (RSZ-0064), such as the reset synchroniser, whose
+# setup slack is too small for its hold buffers. Put one cell in front of the flop and step it from
+# the fastest buffer to the slowest delay cell while hold misses the margin, keeping setup met.
+set sizes [concat [lreverse $tech(hold_cells)] $tech(hold_delay_cells)]
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin(hold)] {
+  lappend endpoints [get_property $path endpoint]
+}
+unset_dont_use [get_lib_cells $sizes]
+set patched 0
+foreach pin $endpoints {
+  set name [get_full_name [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins [get_full_name $pin] \
+    -buffer_name eco_hold -net_name eco_hold_net]]
+  if {[get_property $pin slack_max] < 0} {
+    remove_inserted $name
+    puts "timing: [get_full_name $pin] hold [format %.1f [get_property $pin slack_min]] ps left, no setup slack for a buffer"
+    continue
+  }
+  set size 0
+  while {[get_property $pin slack_min] < $margin(hold) && $size < [llength $sizes] - 1} {
+    incr size
+    replace_cell $name [lindex $sizes $size]
+    if {[get_property $pin slack_max] < 0} {
+      incr size -1
+      replace_cell $name [lindex $sizes $size]
+      break
+    }
+  }
+  puts [format "timing: %s hold %.1f ps, setup %.1f ps behind %s" [get_full_name $pin] \
+    [get_property $pin slack_min] [get_property $pin slack_max] [lindex $sizes $size]]
+  incr patched
+}
+puts "cells: [llength $endpoints] hold endpoints under the margin, $patched cells inserted"
+
+# Trade hold delay back on the setup paths that hold repair pushed past zero. Step each delay cell
+# on such a path down one size at a time while every hold path through it keeps the margin. The
+# paths are read into pins first, because a later slack query frees the path objects (signal 11).
+set sizes $tech(hold_delay_cells)
+set failing {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  set drivers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set inst [$pin instance]
+    if {$inst ne "NULL" && [$inst liberty_cell] ne "NULL" && [$pin is_driver]
+        && [get_name [$inst liberty_cell]] in $sizes} {
+      lappend drivers $pin
+    }
+  }
+  lappend failing [get_property $path endpoint] $drivers
+}
+set traded 0
+foreach {endpoint drivers} $failing {
+  foreach pin $drivers {
+    set inst [$pin instance]
+    set size [lsearch -exact $sizes [get_name [$inst liberty_cell]]]
+    while {$size > 0 && [get_property $endpoint slack_max] < 0} {
+      set before [get_name [$inst liberty_cell]]
+      replace_cell [get_full_name $inst] [lindex $sizes [expr {$size - 1}]]
+      if {[get_property $pin slack_min] < $margin(hold)} {
+        replace_cell [get_full_name $inst] $before
+        break
+      }
+      incr size -1
+      incr traded
+    }
+  }
+}
+set_dont_use $tech(dont_use)
+set_dont_use [get_lib_cells *_ASAP7_75t_R]
+puts "cells: [expr {[llength $failing] / 2}] setup endpoints under zero, $traded steps down of delay cells"
+report_timing_summary eco_repair
+report_cell_kinds eco_hold
+
+# Legalise the new and resized cells alone, with every other cell locked in place
+set_placement_padding -global -left 0 -right 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {60 10}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the cells that were added, removed, resized or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name]} {
+    dict set touched $name added
+    continue
+  }
+  lassign [dict get $before_insts $name] master origin
+  if {$master ne [[$inst getMaster] getName]} {
+    dict set touched $name resized
+  } elseif {$origin ne [$inst getOrigin]} {
+    dict set touched $name moved
+  }
+}
+set removed 0
+dict for {name record} $before_insts {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+set kinds [dict create added 0 resized 0 moved 0]
+dict for {name kind} $touched {
+  dict incr kinds $kind
+}
+puts "cells: eco [dict get $kinds added] added, [dict get $kinds resized] resized,\
+  [dict get $kinds moved] moved, $removed removed"
+
+# Find the nets whose pins changed or moved, and destroy the wires that the resizer left on them
+set eco_nets {}
+set destroyed 0
+foreach net [$block getNets] {
+  if {![signal_net $net]} {
+    continue
+  }
+  set name [$net getName]
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [[$iterm getInst] getName]
+    lappend pins "$inst/[[$iterm getMTerm] getName]"
+    if {[dict exists $touched $inst]} {
+      set moved 1
+    }
+  }
+  if {$moved || ![dict exists $before_nets $name] || [dict get $before_nets $name] ne [lsort $pins]} {
+    lappend eco_nets $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+}
+set unwired 0
+foreach net [$block getNets] {
+  if {[signal_net $net] && [$net getWire] eq "NULL"} {
+    incr unwired
+  }
+}
+puts "stage: [llength $eco_nets] nets touched, wires of $destroyed destroyed here, $unwired nets without wires"
+if {$unwired == 0} {
+  error "stage: the ECO left no net to route"
+}
+
+# Route the nets without wires globally, around the guides of every other net. A full global route
+# here, with the router's pin access run once before a detailed_route -no_pin_access, stalled at
+# 1,703 violations from the second iteration to the eighth.
+global_route -end_incremental -allow_congestion -congestion_report_file [report_file eco.congestion.rpt]
+
+write_db $edited
+puts "stage: wrote $edited"

@@ -87,8 +87,9 @@ Open (each stands in `signoff/pending`):
   that the tree clocks about 90 ps after the converter's gated flops;
   -9.2 ps of hold at the fast corner; 855 pins over the 200 ps slew limit,
   worst on the beat's write fan-out across the queue channel; flops spread
-  over 185.5 ps. The ECO stage that was to mend these is written but its
-  reroute does not yet converge, so it is not in the flow.
+  over 185.5 ps. The ECO stage (`make slice-eco`, R17) reroutes clean and
+  brings setup to -78.5 ps and fast hold to +1.0 ps, but the final stage
+  does not take its database yet.
 - The top's clock tree spreads its flops over 707 ps, and the global
   router lengthens the tree's nets past their estimate (11.9 fF estimated,
   32.6 fF routed on one branch of the coalescer's line clock). At global
@@ -115,6 +116,7 @@ model checker Rumur (Debian package `rumur`, for `make model` only).
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-place`, `make top-place` | the flow through detailed placement |
 | `make slice-cts`, `make slice-route`, `make slice-final` | the slice's clock tree, routing, and final views with GDS |
+| `make slice-eco` | the post-route ECO on the routed slice (`5_eco.odb`, not yet read by the final stage) |
 | `make slice-signoff` | `signoff run` on the routed slice |
 | `make slice-abstract` | the slice's LEF and Liberty views for the top, one corner a session |
 | `make top-cts`, `make top-route`, `make top-final`, `make top-signoff` | the same for the top |
