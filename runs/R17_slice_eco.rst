@@ -2,8 +2,10 @@ R17: the slice's post-route ECO
 ===============================
 
 The ECO stage (``flow/scripts/eco.tcl``, ``make slice-eco``) was run on
-R15's routed slice (``5_route.odb``, 0 router violations), with four
-threads, in a copy of the slice's build folder. It reads the routed
+R15's routed slice (``5_route.odb``, 0 router violations), first with four
+threads in a copy of the slice's build folder, then under make with eight
+threads in ``build/`` on commit 3a44278, which gave the same figures in
+24.5 minutes. It reads the routed
 database and saves ``5_eco.odb``; the final stage still reads
 ``5_route.odb``, so the slice's GDS, views and sign-off figures remain
 R15's.
@@ -44,8 +46,8 @@ Retried in the session that had made the edits, it stalled:
 
 The first route session of the clean run stopped on DRT-1231 at
 ``u_return_queue.bypass_beat[217]/SE``, a scan enable that the ECO did not
-touch, and cost about 6 minutes. The whole stage took 32.6 minutes, with
-7.5 GB per session at most.
+touch, and cost about 6 minutes. The whole stage took 32.6 minutes with
+four threads, with 7.5 GB per session at most.
 
 Figures
 -------

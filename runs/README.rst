@@ -227,5 +227,6 @@ threads for the slice and four for the top. R15 ran the flow of commits 90059a7 
 cf289b6 in the working tree, with eight threads for both levels and four
 for the slice's sign-off run. R16 ran the top alone, on R15's slice and views,
 with the flow of 76a2488 and 7601465 and eight threads; its trial
-placements ran outside the flow with four. R17 ran the ECO stage of its
-commit on a copy of R15's routed slice with four threads.
+placements ran outside the flow with four. R17 ran the ECO stage on a copy
+of R15's routed slice with four threads, and again under make on 3a44278
+with eight, with the same figures.
