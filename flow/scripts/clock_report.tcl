@@ -24,8 +24,10 @@ proc timed {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e9}]
 }
 
-# Arrival and slew at every register clock pin, flops and macros apart
-set flops {}
+# Arrival and slew at every register clock pin, flops by the clock that reaches them and macros
+# apart. The top's ring flops run on a clock of their own, whose arrival says nothing of the core
+# clock's skew.
+set flops [dict create]
 set macros {}
 set slews {}
 foreach pin [all_registers -clock_pins] {
@@ -34,13 +36,17 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+  set clocks [lsort [lmap clock [get_property $pin clocks] {get_full_name $clock}]]
+  if {[llength $clocks] == 0} {
+    error "clock: [get_full_name $pin] is timed but no clock reaches it"
+  }
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-    lappend macros [list $arrival [get_full_name $pin]]
+    lappend macros [list $arrival [get_full_name $pin] [join $clocks ,]]
   } else {
-    lappend flops $arrival
+    dict lappend flops [join $clocks ,] $arrival
   }
 }
-if {[llength $flops] == 0} {
+if {[dict size $flops] == 0} {
   error "clock: no flop is clocked at $stage"
 }
 
@@ -67,15 +73,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Figures in ps
-set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
-set figure(skew) [expr {[tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops]}]
-set figure(insertion) [tcl::mathfunc::max {*}$flops]
+# Figures in ps: spread and latest arrival over the clocks, each clock's flops apart
+set figure(skew) 0.0
+set figure(insertion) 0.0
+set lines {}
+dict for {clock arrivals} $flops {
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  set mean($clock) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set figure(skew) [expr {max($figure(skew), $high - $low)}]
+  set figure(insertion) [expr {max($figure(insertion), $high)}]
+  lappend lines [format "clock: %s %s, %s: %d flops from %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $stage $corner \
+    $clock [llength $arrivals] $low $high $mean($clock) [expr {$high - $low}]]
+}
 set worst [lindex [lsort -real -decreasing -index 0 $slews] 0]
 set figure(slew) [lindex $worst 0]
-set lines {}
-lappend lines [format "clock: %s %s, %d flops from %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $stage $corner \
-  [llength $flops] [tcl::mathfunc::min {*}$flops] $figure(insertion) $mean $figure(skew)]
 lappend lines [format "clock: %s %s, worst slew %.1f ps at %s over %d clock pins" $stage $corner \
   $figure(slew) [lindex $worst 1] [llength $slews]]
 if {[llength $buffer_slews] > 0} {
@@ -85,8 +97,11 @@ if {[llength $buffer_slews] > 0} {
 }
 set figure(leads) {}
 foreach macro $macros {
-  lassign $macro arrival name
-  set lead [expr {$mean - $arrival}]
+  lassign $macro arrival name clock
+  if {![info exists mean($clock)]} {
+    error "clock: $name is clocked by $clock, which clocks no flop"
+  }
+  set lead [expr {$mean($clock) - $arrival}]
   lappend figure(leads) $lead
   lappend lines [format "clock: %s %s, %s %.1f ps ahead of the flops" $stage $corner $name $lead]
 }
