@@ -101,11 +101,9 @@ $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),4_tree,3
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),4_cts,4_tree.odb,cts)))
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),5_global_route,4_cts.odb,global_route)))
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),5_route,5_global_route.odb,route)))
-$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),6_final,5_route.odb,final)))
-
-# Post-route ECO on the routed database. The final stage still reads 5_route.odb, so the ECO's
-# database is not yet in the hand-off views.
+# Post-route ECO on the routed database, which the final stage reads
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),5_eco,5_route.odb,eco)))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),6_final,5_eco.odb,final)))
 
 # Final views that the final stage writes beside its database, and the GDS stream
 define final_rules
@@ -168,7 +166,7 @@ slice-eco: $(BUILD)/vfu_slice/5_eco.odb
 slice-signoff: $(addprefix $(BUILD)/vfu_slice/6_final.,gds v def sdc spef)
 	signoff run signoff/vfu_slice.toml -j $(THREADS) --out $(BUILD)/signoff/vfu_slice
 
-.PHONY: top-setup top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-signoff
+.PHONY: top-setup top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-signoff
 top-setup: $(BUILD)/geyser_vfu/setup/technology.tcl
 top-synth: $(BUILD)/geyser_vfu/1_synth.v
 top-floorplan: $(BUILD)/geyser_vfu/2_macros.odb
@@ -176,6 +174,7 @@ top-pdn: $(BUILD)/geyser_vfu/2_pdn.odb
 top-place: $(BUILD)/geyser_vfu/3_place.odb
 top-cts: $(BUILD)/geyser_vfu/4_cts.odb $(BUILD)/geyser_vfu/reports/4_cts.clock.rpt
 top-route: $(BUILD)/geyser_vfu/5_route.odb
+top-eco: $(BUILD)/geyser_vfu/5_eco.odb
 top-final: $(addprefix $(BUILD)/geyser_vfu/6_final.,gds v def sdc spef) $(BUILD)/geyser_vfu/reports/6_final.clock.rpt
 
 # Sign-off run of the top on the routed results, in its own folder

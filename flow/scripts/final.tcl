@@ -1,7 +1,7 @@
 # Fill, extraction and the final views
 source [file join [file dirname [info script]] load.tcl]
 set clock_tree_built 1
-load_stage 5_route {slow fast}
+load_stage 5_eco {slow fast}
 
 # Fill the rows
 filler_placement $tech(fill_cells)
