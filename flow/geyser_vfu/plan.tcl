@@ -33,6 +33,11 @@ set plan(early_clock_masters) {vfu_slice}
 set plan(early_clock_lead) {470 540}
 set plan(early_clock_tree) clk
 
+# Spread of the core clock's flops that the tree stage trims to, in ps at the slow corner. The tree
+# builder left them over 255 ps (trial tree of R18), against the clock report's 100 ps; the window
+# leaves 30 ps for routing.
+set plan(clock_skew_window) {clk 70}
+
 # Repair slew after the tree, whose clones of the fetch table's clock gates share one enable net
 set plan(cts_repair_design) 1
 set plan(clock_limits,slow) {skew 100 insertion 800 slew 60 lead {470 540}}

@@ -92,16 +92,147 @@ if {[info exists plan(early_clock_lead)]} {
 }
 set lead_target [expr {($lead_min + $lead_max) / 2.0}]
 
-# Mean arrival at the clock pins of the flops, blocks aside, in ps
-proc mean_flop_arrival {} {
+# Mean arrival at the clock pins of the flops, blocks aside, in ps, of one clock's flops where a
+# clock is named
+proc mean_flop_arrival {{clock ""}} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
-    if {[timed $arrival] && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      lappend arrivals $arrival
+    if {![timed $arrival] || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
     }
+    if {$clock ne "" && $clock ni [lmap each [get_property $pin clocks] {get_full_name $each}]} {
+      continue
+    }
+    lappend arrivals $arrival
+  }
+  if {[llength $arrivals] == 0} {
+    error "clock: no flop is clocked by $clock"
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Trim the spread of one clock's flops, where the plan gives a window: walk the tree from the clock
+# port and, at the highest branch whose flops all arrive before the window, put delay buffers ahead
+# of the branch, no more than keeps its latest flop inside the window. The tree builder balances
+# its trees behind the clock gates, and the register tree against them, but the wire buffers that it
+# adds afterwards on long branches left the top's core-clock flops spread over 255 ps (726.8 to
+# 981.5 ps, slow corner, clock report of a trial tree of R18): the west strip's branches late, the
+# fill and request registers in the east strip and the coalescer's middle-channel leaves early.
+proc tree_cell {inst} {
+  global tech
+  set master [[$inst getMaster] getName]
+  return [expr {$master eq $tech(clock_gate) || [string match BUF* $master] || [string match INV* $master]
+    || [string match CKINV* $master]}]
+}
+
+# Latest and earliest flop arrival below each input pin of the tree's cells, into the array extent
+proc tree_extent {net clock} {
+  global extent
+  set low 1e9
+  set high -1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[tree_cell $inst]} {
+      set output ""
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          set output [$term getNet]
+        }
+      }
+      if {$output eq ""} {
+        continue
+      }
+      lassign [tree_extent $output $clock] sub_low sub_high
+      set extent($iterm) [list $sub_low $sub_high]
+    } else {
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "" || ![sta::is_clock $pin] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {$clock ni [lmap each [get_property $pin clocks] {get_full_name $each}]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {![timed $arrival]} {
+        continue
+      }
+      set extent($iterm) [list $arrival $arrival]
+      set sub_low $arrival
+      set sub_high $arrival
+    }
+    set low [expr {min($low, $sub_low)}]
+    set high [expr {max($high, $sub_high)}]
+  }
+  return [list $low $high]
+}
+
+# Delay the branches below a net that arrive early, the highest first, by buffers of a known delay
+proc trim_branches {net added top bottom step} {
+  global extent trim_count tech
+  foreach iterm [$net getITerms] {
+    if {![info exists extent($iterm)]} {
+      continue
+    }
+    lassign $extent($iterm) low high
+    set low [expr {$low + $added}]
+    set high [expr {$high + $added}]
+    set count [expr {min(int(floor(($top - $high) / $step)), int(round(($bottom - $low) / $step)))}]
+    set count [expr {max(0, min($count, 12))}]
+    set inst [$iterm getInst]
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      incr trim_count
+      insert_buffer -net [[$iterm getNet] getName] -load_pins $pin -buffer_cell [lindex $tech(cts_buffers) 0] \
+        -location [list [microns $x] [microns $y]] -buffer_name skew_trim_$trim_count \
+        -net_name skew_trim_${trim_count}_net
+      [$iterm getNet] setSigType CLOCK
+    }
+    if {[tree_cell $inst]} {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          trim_branches [$term getNet] [expr {$added + $count * $step}] $top $bottom $step
+        }
+      }
+    }
+  }
+}
+
+# Trim the spread where the plan asks for it, once the tree's wires are buffered
+proc trim_skew {} {
+  global plan extent trim_count
+  if {![info exists plan(clock_skew_window)]} {
+    return
+  }
+  lassign $plan(clock_skew_window) trim_clock window
+  # Legalise the tree's buffers first, since moving them afterwards shifted the flops by up to 37 ps
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  estimate_parasitics -placement
+  set trim_port [get_full_name [lindex [get_property [get_clocks $trim_clock] sources] 0]]
+  set trim_root [[[ord::get_db_block] findBTerm $trim_port] getNet]
+  set trim_count 0
+  # Delay of one buffer of the tree's smallest size driving another, in ps, measured on the first
+  # buffers ahead of the top's tree (R16: 25.9 and 26.9 ps)
+  set trim_step 26.0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    array unset extent
+    lassign [tree_extent $trim_root $trim_clock] low high
+    puts [format "clock: %s flops from %.1f to %.1f ps before trim pass %d, %d buffers so far" \
+      $trim_clock $low $high $pass $trim_count]
+    if {$high - $low <= $window} {
+      break
+    }
+    trim_branches $trim_root 0.0 $high [expr {$high - $window}] $trim_step
+    estimate_parasitics -placement
+  }
+  array unset extent
+  lassign [tree_extent $trim_root $trim_clock] low high
+  puts [format "clock: %s flops from %.1f to %.1f ps after %d trim buffers" $trim_clock $low $high $trim_count]
 }
 
 # Clock the hardened blocks from a trunk of their own, rooted beside the clock port, with a buffer
@@ -116,6 +247,20 @@ if {[info exists plan(early_clock_tree)] && [llength $early_pins] > 0} {
   set halo [dbu $plan(macro_halo)]
   set port [$block findBTerm $plan(early_clock_tree)]
   set port_box [[lindex [$port getBPins] 0] getBBox]
+  # The blocks lead the flops of their own clock. The top's ring flops, on a clock of their own,
+  # sit near the root and would pull the mean 10 ps early.
+  set early_clock ""
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $plan(early_clock_tree)} {
+        set early_clock [get_full_name $clock]
+      }
+    }
+  }
+  if {$early_clock eq ""} {
+    error "clock: no clock is defined on the port $plan(early_clock_tree)"
+  }
+  set flop_mean [mean_flop_arrival $early_clock]
   set root [odb::dbInst_create $block [[ord::get_db] findMaster $tech(cts_root)] macro_clock_root]
   $root setLocation [expr {[$port_box xMax] + [dbu 2.0]}] [$port_box yMin]
   $root setPlacementStatus PLACED
@@ -164,6 +309,9 @@ if {[info exists plan(early_clock_tree)] && [llength $early_pins] > 0} {
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length 100
   estimate_parasitics -placement
+  trim_skew
+  set trimmed 1
+  set flop_mean [mean_flop_arrival $early_clock]
 
   # Delay the top's own tree at its root until the latest block leads the flops by the least lead
   set tree_root ""
@@ -187,7 +335,7 @@ if {[info exists plan(early_clock_tree)] && [llength $early_pins] > 0} {
       -buffer_name flop_clock_delay_$root_stages -net_name flop_clock_delay_${root_stages}_net
     [[sta::sta_to_db_pin [get_pins $tree_root]] getNet] setSigType CLOCK
     estimate_parasitics -placement
-    set flop_mean [mean_flop_arrival]
+    set flop_mean [mean_flop_arrival $early_clock]
   }
   puts [format "clock: %d delay buffers ahead of the top's own tree, mean flop arrival %.1f ps" $root_stages $flop_mean]
 
@@ -209,6 +357,9 @@ if {[info exists plan(early_clock_tree)] && [llength $early_pins] > 0} {
       [expr {$flop_mean - [get_property $pin arrival_max_rise]}] $count]
   }
   set early_pins {}
+}
+if {![info exists trimmed]} {
+  trim_skew
 }
 
 # Drive each macro clock pin through its own buffer beside the macro, outside the edge that holds
