@@ -38,6 +38,13 @@ set plan(early_clock_tree) clk
 # leaves 30 ps for routing.
 set plan(clock_skew_window) {clk 70}
 
+# Route the clock nets on M6 and M7. On M4 to M7, global route took the tree's nets round the
+# congested west strip and channels: on the tree stage's database of R18 the core clock's flops
+# came out at 857.5 to 1,038.6 ps (879.6 mean at the tree stage), and the first timing read -175.0
+# ps setup and -126.9 / -120.7 ps hold (slow / fast). On M6 and M7 the same route gave 839.5 to 984.8
+# ps and -144.8 ps setup, -78.6 / -91.2 ps hold.
+set plan(clock_layers) {M6 M7}
+
 # Repair slew after the tree, whose clones of the fetch table's clock gates share one enable net
 set plan(cts_repair_design) 1
 set plan(clock_limits,slow) {skew 100 insertion 800 slew 60 lead {470 540}}

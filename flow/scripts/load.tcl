@@ -7,6 +7,10 @@ set build $::env(LEVEL_BUILD)
 source [file join $build setup technology.tcl]
 source [file join $project flow stages.tcl]
 source [file join $project flow $level plan.tcl]
+# The plan may route the clock nets on other layers than the set-up's
+if {[info exists plan(clock_layers)]} {
+  set tech(clock_layers) $plan(clock_layers)
+}
 set_thread_count $::env(THREADS)
 file mkdir [file join $build reports]
 
