@@ -210,6 +210,17 @@ without macros.
      - 0 router markers
      - 
      - `R17 <R17_slice_eco.rst>`_
+   * - R18
+     - both
+     - d019c85, M = 2
+     - slice: final stage on the ECO, sign-off open on setup, clocks and slew; top: global route converged, stopped before detailed routing on timing
+     - slice -78.5 extracted; top -65.4 placed, -99.7 after the tree, -129.2 at global route after repair
+     - slice -0.382 extracted; top -5.2 after the tree, -3.5 at global route after repair
+     - slice +1.0 in sign-off; top -24.9 fast at global route after repair
+     - 0 (top)
+     - top not routed
+     - 
+     - `R18 <R18_top_skew_trim_and_clock_layers.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -229,4 +240,11 @@ for the slice's sign-off run. R16 ran the top alone, on R15's slice and views,
 with the flow of 76a2488 and 7601465 and eight threads; its trial
 placements ran outside the flow with four. R17 ran the ECO stage on a copy
 of R15's routed slice with four threads, and again under make on 3a44278
-with eight, with the same figures.
+with eight, with the same figures. R18 ran the slice's final stage and views on
+26c87fa, the top from its floorplan to its tree on dd2ee8c and its global
+route on db26bf7, under make with eight threads in the working tree; the
+slice's sign-off run used four. Its trial tree stages and global routes ran
+outside the flow with three or four threads.
+
+``signoff.csv`` holds the figures that ``signoff run --record`` writes; it
+is a generated file. Its slice rows come from R18's final slice.

@@ -48,3 +48,8 @@ east strip, is now ``geyser_vfu_global_route_r15.png``, and
 ``geyser_vfu_global_route.png`` is R16's, which the top's global route stage
 saved after its repair (no overflow; the slices read as full because every
 layer below M7 is closed above them), scaled the same way.
+
+In run R18 the top's placement and tree-stage pictures (``geyser_vfu_place.png``,
+``geyser_vfu_cts.png``) were drawn again by the same stages on the views of
+the slice that carries its ECO, and ``vfu_slice_final.png`` by the slice's
+final stage, which now reads the ECO's database; all scaled as above.

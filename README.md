@@ -9,39 +9,42 @@ file. It is built in ASAP7 at 1.0 GHz as two levels: the lane-quad slice
 
 ![geyser_vfu after placement](runs/pictures/geyser_vfu_place.png)
 
-The design is **not signed off**. Both levels are placed at 1.0 GHz within
-the placement target. The slice is routed to GDS without a router, DRC or
-LVS error and has been through `signoff run`, which still finds 93.4 ps of
-setup and 9.2 ps of hold missing after extraction, slew misses and a wide
-clock tree (R15). The top is placed on the routed slice's views with its
-worst path 1.2 ps outside the clock, has a clock tree that clocks the
-slices ahead of its registers by the slices' own insertion delay, and
-routes globally without overflow (R16); its timing at global route is
-174 ps short, so it is not routed in detail yet.
+The design is **not signed off**. The slice is routed to GDS without a
+router, DRC or LVS error, with a post-route ECO, and has been through
+`signoff run`, which passes hold but still finds 78.5 ps of setup missing
+after extraction, slew misses and a wide clock tree (R18). The top is
+placed on the final slice's views, has a clock tree whose core-clock flops
+spread over 82.7 ps at the tree stage and which clocks the slices ahead of
+them by the slices' own insertion delay, and routes globally without
+overflow (R18); its timing at global route is 129 ps short, so it is not
+routed in detail yet.
 
-![vfu_slice final layout, run R15](runs/pictures/vfu_slice_final.png)
+![vfu_slice final layout, run R18](runs/pictures/vfu_slice_final.png)
 
 ## Targets and results
 
-The slice's physical figures come from run R15, on the RTL of commit
-`d019c85` (M = 2) with the flow of commits `90059a7` to `9ab73c7`, and the
-top's from run R16, on the same RTL and R15's slice, with the flow of
-commits `76a2488` and `7601465`; the function figures
+The slice's placement and global-route figures come from run R15, on the
+RTL of commit `d019c85` (M = 2) with the flow of commits `90059a7` to
+`9ab73c7`, and its final and sign-off figures from run R18, whose final
+stage (commit `26c87fa`) reads R17's post-route ECO of R15's route. The
+top's figures come from run R18, on the same RTL and that final slice, with
+the flow of commits `dd2ee8c` (through the tree) and `db26bf7` (global
+route); the function figures
 come from R13, on commit `d019c85`, and the bench's new staging-buffer test
 (`9cc85be`). The channel width comes from R4 on `9bfdeac`, whose top
 floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route, -93.4 ps extracted (`signoff run`, 40 of 12,857 endpoints, TNS -855 ps; hold -9.2 ps at FF); top: -1.2 ps placed (ideal clocks; target -50 ps), -117.3 ps after the tree and its repair (hold -51.9 ps at FF), -174.4 ps at global route after repair (hold +19.0 ps, -3.2 ps at FF) | R15, R16 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -129.2 ps at global route after repair (hold -24.9 ps at FF) | R15, R18 |
 | return latency, last beat to first writeback | 11 cycles at most | 9 cycles (`FIGURE return_latency`) | bench `test=workload`, R13 |
 | coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 (`FIGURE vec4_cycles`); 8 at M = 4 | bench `test=workload`, R13 |
 | merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
 | slice instances (estimate 25,000) | 50,000 planned size | 30,994 after synthesis, 36,856 placed, 42,556 at global route | R12, R15 |
-| top's own instances (estimate 14,000) | 28,000 planned size (42,000 at synthesis) | 41,884 after synthesis, 64,180 placed | R12, R16 |
+| top's own instances (estimate 14,000) | 28,000 planned size (42,000 at synthesis) | 41,884 after synthesis, 64,298 placed, 82,978 at global route | R12, R18 |
 | slice utilization | 48% at RTL freeze | 49.2% placed | R15 |
 | channels between slices | 12 um at most | 11.88 um | R4 |
-| SLVT share | 28% of instances at most | slice 0.6% placed, 1,693 of 87,572 final (1.9%, fill included); top 5.3% placed | R15, R16 |
+| SLVT share | 28% of instances at most | slice 0.6% placed (R15), 2,020 of 87,621 final (2.3%, fill included, R18); top 3.8% placed, 4.8% at global route (R18) | R15, R18 |
 | static IR drop | 3% per rail | slice: no miss in `signoff run`; sum of both levels 2.92% on VDD, 2.83% on VSS with the top's wires estimated at the tree stage and default activity (`make ir-sum`) | R15 |
 | pre-route RC against extraction | 90% of nets within 10% | slice 47.6% with the fitted RC, 33.5% with the platform's | R15 |
 | global route to extracted WNS | within 30 ps, no endpoint that met failing | slice 29.5 ps apart, 12 endpoints that met 15 ps fail | R15 |
@@ -63,13 +66,17 @@ Closed:
   floorplan check in `tests/floorplan/`, the clock tree (with SRAMs clocked
   early in the slice, and a trunk of its own for the slices at the top),
   global and detailed route, final and GDS stages.
-- Both levels place within the target at 1.0 GHz: the slice at +60.1 ps
-  (R15), the top at -1.2 ps with its coalescer loop held in the west strip
-  at global placement (R16).
+- The slice places within the target at 1.0 GHz (+60.1 ps, R15).
 - The top's global route converges without overflow, with M7 open above
-  the slices to the router and the top placed at a density of 0.40 (R16).
-- The slice routes to the end with no violation, and its GDS passes DRC
-  and LVS in `signoff run` (R15).
+  the slices to the router, the top placed at a density of 0.40 (R16) and
+  its clock nets on M6 and M7 (R18).
+- The slice routes to the end with no violation, its post-route ECO
+  reroutes clean and the final stage reads it, and its GDS passes DRC and
+  LVS in `signoff run` (R18); the slice's sign-off figures are recorded in
+  `runs/signoff.csv`.
+- The clock report measures each clock apart, and the tree stage trims a
+  clock's spread to the plan's window: the top's core clock at 82.7 ps at
+  the tree stage (R18).
 - The merge width of 2, which brings the slice nearest its estimate (R12,
   R13).
 - Coverage and mutants of both levels in CI (at M = 2, lines 99.8% and
@@ -82,20 +89,21 @@ Closed:
   sign-off command; it has not yet been run end to end.
 
 Open (each stands in `signoff/pending`):
-- Slice timing after extraction: -93.4 ps on the cone from the writeback
-  command register to lane 3's converter, launched from an ungated flop
-  that the tree clocks about 90 ps after the converter's gated flops;
-  -9.2 ps of hold at the fast corner; 855 pins over the 200 ps slew limit,
-  worst on the beat's write fan-out across the queue channel; flops spread
-  over 185.5 ps. The ECO stage (`make slice-eco`, R17) reroutes clean and
-  brings setup to -78.5 ps and fast hold to +1.0 ps, but the final stage
-  does not take its database yet.
-- The top's clock tree spreads its flops over 707 ps, and the global
-  router lengthens the tree's nets past their estimate (11.9 fF estimated,
-  32.6 fF routed on one branch of the coalescer's line clock). At global
-  route, after repair, setup is -174.4 ps and hold -3.2 ps at the fast
-  corner, so the top is not routed in detail, and its GDS, sign-off run,
-  flat timing and RC checks are not run (R16).
+- Slice timing after extraction and the ECO: -78.5 ps on the cone from
+  the writeback command register to lane 3's converter, launched from an
+  ungated flop that the tree clocks about 90 ps after the converter's gated
+  flops; 858 pins over the 200 ps slew limit, worst on the beat's write
+  fan-out across the queue channel; flops spread over 185.6 ps, 10 of
+  1,040 port registers more than 50 ps from the mean (R18). The slice's
+  plan now asks for the tree stage's trim (74.4 ps in a trial tree stage),
+  and the slice has not yet been run again with it.
+- The top at global route, after repair, is -129.2 ps on setup and -24.9
+  ps on hold at the fast corner, mostly on port paths and the L1 return's
+  paths to the slices, which lose about 88 ps to the derates on an
+  insertion delay near 880 ps; so the top is not routed in detail, and its
+  GDS, sign-off run, flat timing and RC checks are not run (R18). Its
+  placement came out at -65.4 ps, past the -50 ps target, on the same RTL
+  and scripts that placed it at -1.2 ps in R16.
 - The fitted RC reaches 47.6% of nets against 90%, and the flow does not use
   it yet.
 - New repair buffers have no supply connection until the final stage, which
@@ -116,7 +124,7 @@ model checker Rumur (Debian package `rumur`, for `make model` only).
 | `make model` | the two Murphi models (outside CI) |
 | `make slice-place`, `make top-place` | the flow through detailed placement |
 | `make slice-cts`, `make slice-route`, `make slice-final` | the slice's clock tree, routing, and final views with GDS |
-| `make slice-eco` | the post-route ECO on the routed slice (`5_eco.odb`, not yet read by the final stage) |
+| `make slice-eco`, `make top-eco` | the post-route ECO on the routed level (`5_eco.odb`, which the final stage reads) |
 | `make slice-signoff` | `signoff run` on the routed slice |
 | `make slice-abstract` | the slice's LEF and Liberty views for the top, one corner a session |
 | `make top-cts`, `make top-route`, `make top-final`, `make top-signoff` | the same for the top |
