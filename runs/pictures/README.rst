@@ -52,4 +52,7 @@ layer below M7 is closed above them), scaled the same way.
 In run R18 the top's placement and tree-stage pictures (``geyser_vfu_place.png``,
 ``geyser_vfu_cts.png``) were drawn again by the same stages on the views of
 the slice that carries its ECO, and ``vfu_slice_final.png`` by the slice's
-final stage, which now reads the ECO's database; all scaled as above.
+final stage, which now reads the ECO's database, and
+``geyser_vfu_global_route.png`` is R18's congestion map, which the top's
+global route stage saved after its repair (no overflow, clock nets on M6
+and M7); all scaled as above.
