@@ -19,11 +19,6 @@ set plan(macro_libs,typ) $plan(macro_libs,slow)
 # Clock the SRAMs ahead of the flops
 set plan(early_clock_masters) $plan(macro_masters)
 
-# Spread of the flops that the tree stage trims to, in ps at the slow corner. R15's tree spread them
-# over 185 ps after routing, with 10 of 1,040 port registers more than 50 ps from the mean; a trial
-# tree stage with this window gave 74.4 ps (R18).
-set plan(clock_skew_window) {clk 70}
-
 # Keep-out around every macro, in um
 set plan(macro_halo) 2.0
 
