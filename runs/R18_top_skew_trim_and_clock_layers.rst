@@ -231,9 +231,31 @@ clock put 3 trim buffers in and gave, in the clock report of that stage:
    clock: lead 114.0 ps is outside 60 to 100 ps
 
 Two descriptor-cache SRAMs and one return-queue SRAM then lead the flops
-by 100.4 to 114.0 ps, outside the plan's 60 to 100 ps. Taking the trim into
-the slice means running the slice again from its tree stage, and the top
-on its new views.
+by 100.4 to 114.0 ps in that report, outside the plan's 60 to 100 ps.
+
+The slice's plan then asked for the trim (commit 768340c), and the slice
+was run from its tree stage under make with eight threads in a build folder
+of its own (R15's stages through placement copied in, their signatures
+brought up to date by hand):
+
+.. code-block:: text
+
+   clock: clk flops from 469.6 to 541.3 ps after 3 trim buffers
+   timing: cts slow setup WNS -31.8 ps TNS -1105.6 ps hold WNS 10.5 ps TNS 0.0 ps
+   timing: cts fast setup WNS 114.9 ps TNS 0.0 ps hold WNS 2.9 ps TNS 0.0 ps
+   timing: global_route_first slow setup WNS -103.1 ps TNS -2423.0 ps hold WNS -32.3 ps TNS -104.0 ps
+   timing: global_route_first fast setup WNS 104.7 ps TNS 0.0 ps hold WNS -46.8 ps TNS -995.2 ps
+       final |      95 |     372 |       35 |      2 |    22 |    -0.0% |  -73.482 |     -316.4 |     -361.8 |     16 | g_convert\[3\].u_converter.value\[13\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 563 hold buffers.
+
+After the tree the slice was where R15 left it (-30.2 ps), but at global
+route setup repair stopped at -73.5 ps on the same converter cone (R15:
+-63.9 ps after the whole stage), past the 70 ps from which detailed routing
+may start, and the incremental global route after hold repair had not
+finished after 38 minutes (R15's whole stage took 17), so the run was
+stopped and the trim taken back out of the slice's plan. The slice's stages
+in ``build/`` are R15's and R18's; with the plan restored, make repeated the
+slice's floorplan to placement stages byte for byte.
 
 Open
 ----
@@ -250,5 +272,5 @@ Open
   far less on M6 and M7.
 - The top's clock pin slew (185.9 ps at the tree stage) and insertion
   (925 ps against 800) miss the plan's limits.
-- The slice's tree now trims its spread (commit 768340c); the slice has to
-  be run again from its tree stage, and the top on its new views.
+- The slice's spread (185.6 ps after routing) stays: the trim gave 74.4 ps
+  at its tree stage but a worse global route, and is not in its plan.

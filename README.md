@@ -94,9 +94,10 @@ Open (each stands in `signoff/pending`):
   ungated flop that the tree clocks about 90 ps after the converter's gated
   flops; 858 pins over the 200 ps slew limit, worst on the beat's write
   fan-out across the queue channel; flops spread over 185.6 ps, 10 of
-  1,040 port registers more than 50 ps from the mean (R18). The slice's
-  plan now asks for the tree stage's trim (74.4 ps in a trial tree stage),
-  and the slice has not yet been run again with it.
+  1,040 port registers more than 50 ps from the mean (R18). The tree
+  stage's trim brought the slice's spread to 74.4 ps at its tree stage, but
+  its global route to -73.5 ps after setup repair (R15: -63.9 ps), so the
+  slice's plan does not ask for it (R18).
 - The top at global route, after repair, is -129.2 ps on setup and -24.9
   ps on hold at the fast corner, mostly on port paths and the L1 return's
   paths to the slices, which lose about 88 ps to the derates on an
