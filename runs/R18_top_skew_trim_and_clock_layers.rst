@@ -117,7 +117,21 @@ repaired tree (``4_cts``, slow corner):
 
 The core clock's skew is within the 100 ps limit at the tree stage, and the
 slices lead within 470 to 540 ps. Insertion (925 ps against 800) and clock
-pin slew still miss; the fast and typical reports were not run.
+pin slew still miss. The fast and typical reports, run by hand on the same
+database after make had stopped on the slow corner's misses:
+
+.. code-block:: text
+
+   clock: 4_cts fast, clk: 8668 flops from 501.4 to 581.9 ps, mean 534.9 ps, skew 80.5 ps
+   clock: skew 80.5 ps is over 80 ps
+   clock: slew 184.8 ps is over 60 ps
+   clock: 4_cts typ, clk: 8668 flops from 626.3 to 703.6 ps, mean 660.9 ps, skew 77.3 ps
+   clock: insertion 703.6 ps is over 700 ps
+   clock: slew 182.2 ps is over 60 ps
+
+The worst clock pin slew at every corner is on one leaf of the coalescer's
+line clock (``line[187]``, 182 to 186 ps), whose leaf buffer's input reads
+194 to 197 ps.
 
 After the tree and its repair the top read setup -99.7 ps (TNS -5.2 ns)
 and hold +9.5 / +6.9 ps (slow / fast), with 12,787 hold buffers (R16:
