@@ -131,7 +131,11 @@ database after make had stopped on the slow corner's misses:
 
 The worst clock pin slew at every corner is on one leaf of the coalescer's
 line clock (``line[187]``, 182 to 186 ps), whose leaf buffer's input reads
-194 to 197 ps.
+194 to 197 ps. That net (``clknet_4_10__leaf_u_coalescer.g_set[0].u_set.line_clk``
+at the tree stage) is driven by one BUFx12 at y = 500 um and reaches 15 leaf
+buffers and the flop ``line[187]`` itself up to 85 um away, with 26.9 fF of
+wire and 36.5 to 39.7 fF in all; the repair after the tree leaves clock nets
+alone.
 
 After the tree and its repair the top read setup -99.7 ps (TNS -5.2 ns)
 and hold +9.5 / +6.9 ps (slow / fast), with 12,787 hold buffers (R16:
