@@ -38,9 +38,9 @@ open:
    error run: runs/signoff.csv has no row for vfu_slice: run once with --record, and commit it
 
 A second run with ``--record`` wrote the slice's figures to
-``runs/signoff.csv`` (setup -78.5 ps, hold +0.96 ps, 42.4 mW) and left the
-same four open, the record item on its pending row alone, which was then
-removed. The final stage times both corners in one session and reads
+``runs/signoff.csv`` (setup -78.5 ps, hold +0.96 ps, 42.4 mW), left slack, clocks and
+electrical open as before, and failed the record item only on its pending
+row, which was then removed. The final stage times both corners in one session and reads
 -6.4 ps of hold at the fast corner; sign-off, which times each corner on
 its own, reads +0.96 ps at worst.
 Hold now passes at every corner in sign-off (R15: -9.2 ps at the fast
