@@ -141,7 +141,12 @@ line clock (``line[187]``, 182 to 186 ps), whose leaf buffer's input reads
 at the tree stage) is driven by one BUFx12 at y = 500 um and reaches 15 leaf
 buffers and the flop ``line[187]`` itself up to 85 um away, with 26.9 fF of
 wire and 36.5 to 39.7 fF in all; the repair after the tree leaves clock nets
-alone.
+alone. A trial tree stage outside the flow (three threads, same placed
+database) with the tree stage's long-wire repair at 60 um in place of
+100 um brought that pin to 66.2 ps, but put 216 trim buffers in and the
+core clock's flops at 913.4 to 998.0 ps (84.6 ps), 73 ps later than the
+flow's, and left 175.7 ps at the input of the first buffer behind one of
+the L1 request's entry gates (``clkbuf_0_u_l1_request.g_entry[3].entry_clk``).
 
 After the tree and its repair the top read setup -99.7 ps (TNS -5.2 ns)
 and hold +9.5 / +6.9 ps (slow / fast), with 12,787 hold buffers (R16:
