@@ -144,7 +144,7 @@ wire and 36.5 to 39.7 fF in all; the repair after the tree leaves clock nets
 alone. A trial tree stage outside the flow (three threads, same placed
 database) with the tree stage's long-wire repair at 60 um in place of
 100 um brought that pin to 66.2 ps, but put 216 trim buffers in and the
-core clock's flops at 913.4 to 998.0 ps (84.6 ps), 73 ps later than the
+core clock's flops at 913.4 to 998.0 ps (84.6 ps), about 73 ps later than the
 flow's, and left 175.7 ps at the input of the first buffer behind one of
 the L1 request's entry gates (``clkbuf_0_u_l1_request.g_entry[3].entry_clk``).
 
