@@ -9,7 +9,11 @@ foreach {layers adjustment} $route(adjustment) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 pin_access
-if {[catch {global_route -verbose -congestion_report_file [report_file global_route.congestion.rpt]} message]} {
+set route_options {}
+if {[info exists plan(global_route_options)]} {
+  set route_options $plan(global_route_options)
+}
+if {[catch {global_route -verbose {*}$route_options -congestion_report_file [report_file global_route.congestion.rpt]} message]} {
   save_image -resolution [expr {[microns [[[ord::get_db_block] getDieArea] dx]] / 2000.0}] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names false} -display_option [list "Heat Maps/Routing Congestion" true] \
