@@ -197,6 +197,30 @@ if {$extra_sdc ne ""} {
 }
 set_propagated_clock [all_clocks]
 progress "read [join [concat $mode_sdc $extra_sdc] {, }]"
+
+# In the shift mode, hold the scan flops' enables at 1 rather than the scan_en port. Held through
+# the port, the clock gates' test enables are constant 1 too, and OpenSTA then passes no rising edge
+# through the gates, so every flop behind one goes unclocked, although the gate passes the clock in
+# shift. The gates' test enables are then timed as data from the port, which gets the input delay
+# that the flow's constraints give it (0 from the core clock's mean arrival, in the shift period).
+if {$session_mode eq "scan_shift"} {
+  if {![info exists core_outside]} {
+    stop "the shift mode's SDC set no core_outside for the scan_en input delay"
+  }
+  set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"]
+  if {![llength $scan_flops]} {
+    stop "no scan flops found for the shift mode"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set enables [get_pins -of_objects $scan_flops -filter "direction == input" -quiet]
+  set enables [lsearch -all -inline -glob [lmap pin $enables {get_full_name $pin}] */SE]
+  if {[llength $enables] != [llength $scan_flops]} {
+    stop "found [llength $enables] scan enable pins on [llength $scan_flops] scan flops"
+  }
+  set_case_analysis 1 [get_pins $enables]
+  set_input_delay {*}$core_outside 0 [get_ports scan_en]
+  progress "scan enable held at 1 on [llength $enables] scan flops, not at the port"
+}
 foreach reference [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $reference ,] clock pin
   puts "  port budgets of $clock count from $pin"
