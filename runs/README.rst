@@ -221,6 +221,17 @@ without macros.
      - top not routed
      - 
      - `R18 <R18_top_skew_trim_and_clock_layers.rst>`_
+   * - R19
+     - top (slice trial)
+     - d019c85, M = 2
+     - top: global route converged with resistance-aware layers; detailed route not finished (764 violations after 17 of 20 iterations); slice trial through its final stage outside the flow
+     - top -66.3 first, -77.7 at global route after repair; slice trial -14.5 at global route, -39.4 extracted, -148.3 final after its ECO
+     - top -0.568 at global route after repair
+     - top -5.0 slow, -2.1 fast at global route after repair
+     - 0 (top)
+     - top not finished
+     - 
+     - `R19 <R19_resistance_aware_route_and_top_detail_route.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -244,7 +255,12 @@ with eight, with the same figures. R18 ran the slice's final stage and views on
 26c87fa, the top from its floorplan to its tree on dd2ee8c and its global
 route on db26bf7, under make with eight threads in the working tree; the
 slice's sign-off run used four. Its trial tree stages and global routes ran
-outside the flow with three or four threads.
+outside the flow with three or four threads. R19 ran the top's global route
+under make on 7403f6d with eight threads in the working tree, and its
+detailed route with eight threads outside make, from a worktree of that
+commit in a build folder of its own; the slice trial ran outside the flow
+with three to six threads on a copy of the project whose slice plan asks for
+the option.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes; it
 is a generated file. Its slice rows come from R18's final slice.

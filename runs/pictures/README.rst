@@ -56,3 +56,7 @@ final stage, which now reads the ECO's database, and
 ``geyser_vfu_global_route.png`` is R18's congestion map, which the top's
 global route stage saved after its repair (no overflow, clock nets on M6
 and M7); all scaled as above.
+
+In run R19 ``geyser_vfu_global_route.png`` was replaced by the congestion map
+that the top's global route stage saved after its repair with resistance-aware
+layer assignment (no overflow), scaled as above.

@@ -16,8 +16,10 @@ after extraction, slew misses and a wide clock tree (R18). The top is
 placed on the final slice's views, has a clock tree whose core-clock flops
 spread over 82.7 ps at the tree stage and which clocks the slices ahead of
 them by the slices' own insertion delay, and routes globally without
-overflow (R18); its timing at global route is 129 ps short, so it is not
-routed in detail yet.
+overflow (R18). With resistance-aware layer assignment its global route
+is 77.7 ps short after repair (R19, against 129.2 ps in R18); its detailed
+route had not finished when R19 was recorded, so it has no GDS or sign-off
+run yet.
 
 ![vfu_slice final layout, run R18](runs/pictures/vfu_slice_final.png)
 
@@ -29,22 +31,22 @@ RTL of commit `d019c85` (M = 2) with the flow of commits `90059a7` to
 stage (commit `26c87fa`) reads R17's post-route ECO of R15's route. The
 top's figures come from run R18, on the same RTL and that final slice, with
 the flow of commits `dd2ee8c` (through the tree) and `db26bf7` (global
-route); the function figures
+route), and its global-route figures from R19 on commit `7403f6d`; the function figures
 come from R13, on commit `d019c85`, and the bench's new staging-buffer test
 (`9cc85be`). The channel width comes from R4 on `9bfdeac`, whose top
 floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -129.2 ps at global route after repair (hold -24.9 ps at FF) | R15, R18 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) | R15, R18, R19 |
 | return latency, last beat to first writeback | 11 cycles at most | 9 cycles (`FIGURE return_latency`) | bench `test=workload`, R13 |
 | coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 (`FIGURE vec4_cycles`); 8 at M = 4 | bench `test=workload`, R13 |
 | merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
 | slice instances (estimate 25,000) | 50,000 planned size | 30,994 after synthesis, 36,856 placed, 42,556 at global route | R12, R15 |
-| top's own instances (estimate 14,000) | 28,000 planned size (42,000 at synthesis) | 41,884 after synthesis, 64,298 placed, 82,978 at global route | R12, R18 |
+| top's own instances (estimate 14,000) | 28,000 planned size (42,000 at synthesis) | 41,884 after synthesis, 64,298 placed, 81,400 at global route | R12, R18, R19 |
 | slice utilization | 48% at RTL freeze | 49.2% placed | R15 |
 | channels between slices | 12 um at most | 11.88 um | R4 |
-| SLVT share | 28% of instances at most | slice 0.6% placed (R15), 2,020 of 87,621 final (2.3%, fill included, R18); top 3.8% placed, 4.8% at global route (R18) | R15, R18 |
+| SLVT share | 28% of instances at most | slice 0.6% placed (R15), 2,020 of 87,621 final (2.3%, fill included, R18); top 3.8% placed (R18), 4.5% at global route (R19) | R15, R18, R19 |
 | static IR drop | 3% per rail | slice: no miss in `signoff run`; sum of both levels 2.92% on VDD, 2.83% on VSS with the top's wires estimated at the tree stage and default activity (`make ir-sum`) | R15 |
 | pre-route RC against extraction | 90% of nets within 10% | slice 47.6% with the fitted RC, 33.5% with the platform's | R15 |
 | global route to extracted WNS | within 30 ps, no endpoint that met failing | slice 29.5 ps apart, 12 endpoints that met 15 ps fail | R15 |
@@ -98,13 +100,20 @@ Open (each stands in `signoff/pending`):
   stage's trim brought the slice's spread to 74.4 ps at its tree stage, but
   its global route to -73.5 ps after setup repair (R15: -63.9 ps), so the
   slice's plan does not ask for it (R18).
-- The top at global route, after repair, is -129.2 ps on setup and -24.9
-  ps on hold at the fast corner, mostly on port paths and the L1 return's
-  paths to the slices, which lose about 88 ps to the derates on an
-  insertion delay near 880 ps; so the top is not routed in detail, and its
-  GDS, sign-off run, flat timing and RC checks are not run (R18). Its
-  placement came out at -65.4 ps, past the -50 ps target, on the same RTL
-  and scripts that placed it at -1.2 ps in R16.
+- The top at global route, after repair, is -77.7 ps on setup (TNS -0.57
+  ns) and -5.0 ps on hold, with resistance-aware layer assignment (R19;
+  R18: -129.2 ps and -24.9 ps). The worst path is one of the coalescer's
+  compares, whose capture clock the derates put 121 ps before its launch on
+  an insertion delay near 900 ps, then the L1 return's paths to the slices
+  and the l1rsp_tag inputs. Its detailed route converges slowly (764
+  violations after 17 of its 20 iterations) and had not finished when R19
+  was recorded, so the top's ECO, GDS, sign-off run, flat timing and RC
+  checks are not run. Its placement came out at -65.4 ps, past the -50 ps
+  target, on the same RTL and scripts that placed it at -1.2 ps in R16.
+- The same option took the slice's global route from -63.9 to -14.5 ps in
+  a trial outside the flow, but the trial's ECO then lost 125 ps on hold
+  cells that it judged on estimated wires (R19), so the slice's plan does
+  not ask for it yet.
 - The fitted RC reaches 47.6% of nets against 90%, and the flow does not use
   it yet.
 - New repair buffers have no supply connection until the final stage, which
