@@ -90,107 +90,89 @@ each of its iterations:
 
 .. code-block:: text
 
-   47328 15319 13793 5069 3948 3240 2728 2413 2151 1887 1434 1259 1041 992 899 836 764
+   47328 15319 13793 5069 3948 3240 2728 2413 2151 1887 1434 1259 1041 992 899 836 764 1464 801 636
 
-The first iterations took 10 to 30 minutes each; from the thirteenth on,
-about 20 minutes each on about three of the eight threads (``cpu time =
-01:10:55, elapsed time = 00:22:40`` for the seventeenth), with a peak of 14
-GB. Shorts on M4 to M6 are most of what is left: after the seventeenth,
-441 shorts (128 on M4, 96 on M5, 114 on M6), 140 end-of-line keep-out, 120
-metal spacing, 43 end-of-line and 18 cut spacing violations. A
-detailed route of R18's global route, without the option, had stood at 641
-violations after its thirteenth iteration when it was stopped.
-
-The same option at the slice
-----------------------------
-
-On R15's tree-stage database of the slice (three threads each, not in the
-flow):
+The first iterations took 10 to 30 minutes each, the thirteenth to the
+seventeenth about 20 minutes each on about three of the eight threads
+(``cpu time = 01:10:55, elapsed time = 00:22:40`` for the seventeenth), with a
+peak of 14 GB; the whole stage took 15,187 s. The router stopped at its
+twentieth iteration, and the stage reads:
 
 .. code-block:: text
 
-   without: timing: grt_diag slow setup WNS -84.1 ps TNS -1137.5 ps hold WNS -7.9 ps TNS -41.4 ps
-            timing: grt_diag fast setup WNS 112.5 ps TNS 0.0 ps hold WNS -17.1 ps TNS -490.2 ps
-            diag: clk flops 5732 from 405.2 to 595.2 ps, mean 514.5
-   with:    timing: grt_diag slow setup WNS -29.9 ps TNS -504.0 ps hold WNS 0.8 ps TNS 0.0 ps
-            timing: grt_diag fast setup WNS 117.2 ps TNS 0.0 ps hold WNS -1.9 ps TNS -3.4 ps
-            diag: clk flops 5732 from 391.5 to 552.3 ps, mean 500.6
+   check: 0 antenna violations after 0 repair rounds
+   check: 590 routing violations
+   stage: wrote /var/cache/geyser-vfu/b_new/geyser_vfu/5_route.odb after 15187 s
 
-The first line reproduces R15's stage (-84.1 ps). The slice's plan does not
-ask for the option in this run, since a new slice changes its views and
-the top would have to be run again from its floorplan.
+Shorts on M4 to M6 are most of what is left: in the twentieth iteration's
+table, 361 shorts (102 on M4, 83 on M5, 107 on M6), 101 end-of-line
+keep-out, 133 metal spacing, 32 end-of-line and 9 cut spacing violations.
+Since the route was capped, the stage repaired no antennas. A detailed route
+of R18's global route, without the option, had stood at 641 violations
+after its thirteenth iteration when it was stopped. The routed database was
+copied into ``build/`` and its signature brought up to date by hand (the
+stage's inputs are those of commit 7403f6d).
 
-The trial went on from that database through the flow's global route,
-detailed route, ECO and final scripts, outside make, on a copy of the
-project whose slice plan asks for the option (global route with four
-threads, the rest with six):
+The top's final stage, without the ECO
+--------------------------------------
 
-.. list-table::
-   :header-rows: 1
+The ECO stage's own detailed route starts from the routed database, and
+with 590 violations left it would again have run for hours, so in this run
+the top's ECO was not run. The flow's final script ran outside make, in a
+build folder of its own, on the routed database in place of ``5_eco.odb``,
+with both corners in one session:
 
-   * - slice, slow corner
-     - R15 / R17 / R18 (flow)
-     - trial with ``-resistance_aware``
-   * - global route after repair
-     - -63.9 ps, TNS -417.6 ps, hold +13.0 / -12.1 ps
-     - -14.5 ps, TNS -53.0 ps, hold +9.8 / -3.3 ps
-   * - detailed route, router's violations
-     - 0
-     - 0
-   * - extracted, before the ECO
-     - -93.4 ps, TNS -854.7 ps
-     - -39.4 ps, TNS -335.1 ps; hold -1.8 / -11.1 ps
-   * - ECO's edit session, on the routed parasitics
-     - -48.2 ps after the clock buffers
-     - -7.9 ps, hold +18.6 / +10.0 ps
-   * - extracted after the ECO's reroute
-     - -78.5 ps, TNS -382.3 ps
-     - -164.9 ps, TNS -4.25 ns; hold +16.2 / +5.7 ps
-   * - final stage
-     - -78.5 ps
-     - -148.3 ps, TNS -3.14 ns
+.. code-block:: text
 
-The trial's ECO undid its gain. Its hold repair put delay cells on the beat
-inputs, whose fast-corner hold read -11.1 ps (TNS -426.7 ps) after the
-route, and judged their setup on estimated wires; once routed and extracted,
-the worst of them (``beat_data[198]``) runs through a new ``HB4xp67`` whose
-input net grew from 2.7 to 14.7 fF and whose own load is 11.6 fF, 180.7 ps of
-delay at a 225 ps slew, and the path went from +112.9 ps to -164.9 ps (read
-on the routed and the ECO databases with their own extractions). The ECO's
-setup judgement of its hold cells is therefore the first thing to mend
-before the slice takes the option.
+   cells: final 265966 instances, 8849 flops, 283 clock gates, 30873 buffers, 5812 inverters, 8 macros, 9637 SLVT
+   Design area 172210 um^2 79% utilization.
+   timing: final slow setup WNS -170.6 ps TNS -10685.5 ps hold WNS -91.4 ps TNS -16031.5 ps
+   timing: final fast setup WNS 147.3 ps TNS 0.0 ps hold WNS -79.0 ps TNS -43301.9 ps
 
-Signatures
-----------
+(the instance count holds the fill cells). The GDS stream holds the eight
+slices' GDS (``stream: wrote ... 6_final.gds with 210 cells``; the SRAMs
+inside the slices have no layout, which the platform allows). The layout
+picture is ``runs/pictures/geyser_vfu_final.png``.
 
-Editing ``global_route.tcl``, a script of both levels, changed the slice's
-stage signatures too, and the next make (run to bring the top's signatures
-up to date) ran the slice's global route again from R15's tree stage. It
-came out at R15's figures (first -84.1 ps, after repair -63.9 ps, TNS
--417.6 ps), and its detailed route was stopped at once; the slice's later
-stages, whose commands the change leaves as they were, were then signed by
-hand. A detailed route of R18's global route (without the option) had been
-started before the trial and was stopped in its twelfth iteration (641
-violations) to free the cores.
+The clock report on that final layout (``flow/scripts/clock_report.tcl``,
+one corner a session) explains most of the loss from global route:
+
+.. code-block:: text
+
+   clock: 6_final slow, clk: 8668 flops from 849.4 to 983.6 ps, mean 911.2 ps, skew 134.2 ps
+   clock: 6_final slow, worst slew 120.5 ps at u_coalescer.g_set[0].u_set.line[187]$_DFF_P_/CLK over 9140 clock pins
+   clock: 6_final slow, worst slew 213.7 ps at clkbuf_0_u_l1_request.g_entry[3].entry_clk/A over 2431 tree buffer inputs
+   clock: 6_final slow, u_slice_0/clk 611.8 ps ahead of the flops
+   clock: 6_final slow, u_slice_5/clk 548.4 ps ahead of the flops
+
+The slices' clock pins now lead the top's flops by 548.4 to 611.8 ps,
+against 510.6 to 538.8 ps at the tree stage and the plan's 470 to 540 ps,
+while the slices' own flops arrive about 500 ps after their pins (R18's
+slice clock report: mean 498.7 ps). The slices' flops are therefore clocked
+some 50 to 110 ps before the top's, which costs setup on every path from the
+top into a slice and hold on every path out of one. At the fast and typical
+corners the core clock's spread is 105.6 and 116.6 ps (limits 80 and 90 ps)
+and insertion 611.9 and 747.9 ps (limits 600 and 700 ps).
 
 Not done in this run
 --------------------
 
-When this record was written the top's detailed route had not finished
-(seventeen of its twenty iterations, 764 violations), so the top has no
-routed database in ``build/``, no ECO, final stage, GDS or sign-off run, and
-flat timing, the top's RC and global-route checks, the final-layout
-floorplan check and ``make signoff`` end to end were not run on it. The
-slice is R18's.
+The top's ECO was not run, and its final stage and GDS were made outside
+make on the routed database, so ``build/`` holds the top only through
+``5_route.odb``. The sign-off run, flat timing, the top's RC and
+global-route checks, the final-layout floorplan check and ``make signoff``
+end to end are not in this record. The slice is R18's.
 
 The next work, from what this run showed:
 
 - The slice with ``-resistance_aware``, once the ECO judges the setup of its
   hold cells on routed wires (the trial above lost 125 ps there), and then
   the top again on the new slice's views.
-- The top's detailed route converges slowly in the channels and strips;
-  the congestion there (the map above) is the first thing to relieve, at
-  placement.
+- The top's detailed route converges slowly in the channels and strips
+  (590 violations after twenty iterations); the congestion there (the map
+  above) is the first thing to relieve, at placement.
+- The slices' lead after routing (548.4 to 611.8 ps against the plan's 470
+  to 540 ps), which the tree stage sets on estimated wires.
 - The top's clock: an insertion near 900 ps at its flops, where the 5%
   derates part launch and capture by about 90 ps; the trunk to the slices'
   pins (about 280 ps) and the top's delay chain that balances them (eleven

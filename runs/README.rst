@@ -224,12 +224,12 @@ without macros.
    * - R19
      - top (slice trial)
      - d019c85, M = 2
-     - top: global route converged with resistance-aware layers; detailed route not finished (764 violations after 17 of 20 iterations); slice trial through its final stage outside the flow
-     - top -66.3 first, -77.7 at global route after repair; slice trial -14.5 at global route, -39.4 extracted, -148.3 final after its ECO
-     - top -0.568 at global route after repair
-     - top -5.0 slow, -2.1 fast at global route after repair
+     - top: global route converged with resistance-aware layers, routed in detail (capped at 20 iterations), final stage and GDS outside make without the ECO; slice trial through its final stage outside the flow
+     - top -66.3 first, -77.7 at global route after repair, -170.6 extracted at the final stage; slice trial -14.5 at global route, -39.4 extracted, -148.3 final after its ECO
+     - top -0.568 at global route after repair, -10.7 extracted
+     - top -5.0 slow, -2.1 fast at global route after repair; -91.4 slow, -79.0 fast extracted
      - 0 (top)
-     - top not finished
+     - top 590 router markers
      - 
      - `R19 <R19_resistance_aware_route_and_top_detail_route.rst>`_
 

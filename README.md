@@ -17,9 +17,11 @@ placed on the final slice's views, has a clock tree whose core-clock flops
 spread over 82.7 ps at the tree stage and which clocks the slices ahead of
 them by the slices' own insertion delay, and routes globally without
 overflow (R18). With resistance-aware layer assignment its global route
-is 77.7 ps short after repair (R19, against 129.2 ps in R18); its detailed
-route had not finished when R19 was recorded, so it has no GDS or sign-off
-run yet.
+is 77.7 ps short after repair (R19, against 129.2 ps in R18). It was
+routed in detail, with 590 router violations left after twenty iterations,
+and its final stage and GDS were made outside make without the ECO:
+extracted, setup is -170.6 ps and hold -91.4 ps, since the slices' clock
+pins lead the top's flops by 548 to 612 ps after routing (R19).
 
 ![vfu_slice final layout, run R18](runs/pictures/vfu_slice_final.png)
 
@@ -105,10 +107,11 @@ Open (each stands in `signoff/pending`):
   R18: -129.2 ps and -24.9 ps). The worst path is one of the coalescer's
   compares, whose capture clock the derates put 121 ps before its launch on
   an insertion delay near 900 ps, then the L1 return's paths to the slices
-  and the l1rsp_tag inputs. Its detailed route converges slowly (764
-  violations after 17 of its 20 iterations) and had not finished when R19
-  was recorded, so the top's ECO, GDS, sign-off run, flat timing and RC
-  checks are not run. Its placement came out at -65.4 ps, past the -50 ps
+  and the l1rsp_tag inputs. Its detailed route converges slowly (590
+  violations after its 20 iterations); its ECO was not run, and the final
+  stage made outside make from the routed database reads -170.6 ps of setup
+  and -91.4 ps of hold, with the slices' clock pins 548 to 612 ps ahead of
+  the top's flops against the plan's 470 to 540 ps (R19). Its placement came out at -65.4 ps, past the -50 ps
   target, on the same RTL and scripts that placed it at -1.2 ps in R16.
 - The same option took the slice's global route from -63.9 to -14.5 ps in
   a trial outside the flow, but the trial's ECO then lost 125 ps on hold
