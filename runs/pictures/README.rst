@@ -60,3 +60,6 @@ and M7); all scaled as above.
 In run R19 ``geyser_vfu_global_route.png`` was replaced by the congestion map
 that the top's global route stage saved after its repair with resistance-aware
 layer assignment (no overflow), scaled as above.
+``geyser_vfu_final.png`` is the top's final layout of R19, saved by the flow's
+final script (run outside make on the routed database, without the ECO) as
+``geyser_vfu.final.png``, scaled like the top's placement picture.
