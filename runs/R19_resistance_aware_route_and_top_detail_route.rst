@@ -154,13 +154,38 @@ top into a slice and hold on every path out of one. At the fast and typical
 corners the core clock's spread is 105.6 and 116.6 ps (limits 80 and 90 ps)
 and insertion 611.9 and 747.9 ps (limits 600 and 700 ps).
 
+Flat timing of that final layout
+--------------------------------
+
+``tests/flat`` (``make flat-timing`` of commit cbf77cd, run from a worktree
+on the build folder of the final stage above) timed the top's final netlist
+and SPEF with eight copies of R18's final slice, each with its own SPEF,
+every mode and corner in a session of its own:
+
+.. code-block:: text
+
+   mode        corner setup_wns    setup_tns  hold_wns     hold_tns   into_su   into_ho    out_su    out_ho inside_su inside_ho  verdict
+   func        slow     -203.3     -12773.8    -111.6     -42917.9    -203.3      82.9     -72.9    -111.6     -73.3      27.2  FAIL
+   func        fast      162.8          0.0     -87.8     -76797.3     229.6      45.3     388.6     -87.8     309.6      10.0  FAIL
+   func        typ        79.5          0.0     -95.1     -55332.6      79.5      62.8     234.0     -95.1     178.0      16.3  FAIL
+   scan_shift  slow     6326.3          0.0    -111.6     -37013.9    6357.9     114.2    6542.5    -111.6    8926.7      27.2  FAIL
+   scan_shift  fast     6592.9          0.0     -87.8     -72035.4    6592.9      48.5    6710.2     -87.8    9309.6      10.0  FAIL
+   scan_shift  typ      6507.8          0.0     -95.1     -50513.3    6507.8      73.7    6646.5     -95.1    9178.0      16.3  FAIL
+   FLAT TIMING FAIL: 6 of 6 sessions
+
+Every parasitic was annotated and no endpoint was left unconstrained, in the
+shift mode too. The worst setup is on paths into the slices (-203.3 ps) and
+the worst hold on paths out of them (-111.6 ps at the slow corner, -87.8 ps
+at the fast), as the slices' early clock predicts; inside the slices the
+copies read -73.3 ps of setup (R18's slice alone: -78.5 ps) and keep their
+hold (+10.0 ps at the fast corner).
+
 Not done in this run
 --------------------
 
 The top's ECO was not run, and its final stage and GDS were made outside
 make on the routed database, so ``build/`` holds the top only through
-``5_route.odb``. The sign-off run, flat timing, the top's RC and
-global-route checks, the final-layout floorplan check and ``make signoff``
+``5_route.odb``. The top's RC and global-route checks, the final-layout floorplan check and ``make signoff``
 end to end are not in this record. The slice is R18's.
 
 The next work, from what this run showed:
