@@ -180,12 +180,26 @@ at the fast), as the slices' early clock predicts; inside the slices the
 copies read -73.3 ps of setup (R18's slice alone: -78.5 ps) and keep their
 hold (+10.0 ps at the fast corner).
 
+The floorplan check on the final layouts
+---------------------------------------
+
+``tests/floorplan/check.tcl`` with ``CHECK_STAGE=6_final`` on R18's final
+slice and that final top first failed the scan chains at both levels
+(``vfu_slice scan chains 0 complete chains``, ``geyser_vfu flops on chains 0
+of 8849``): its walk along a chain passed buffers and inverters but not the
+hold cells (``HB*xp67``) that hold repair puts on the scan inputs, such as
+``hold18426`` on the slice's ``scan_in[0]``. With the hold cells passed too
+(the commit after ebf30bc), the same run reads ``38 passed, 1 failed``: every chain is
+complete and holds every flop at both levels, and the one miss is
+``vfu_slice utilization 56.2%`` against the 48% target and its 4% tolerance
+on the final slice, where the tree, repair and hold buffers have been added.
+
 Not done in this run
 --------------------
 
 The top's ECO was not run, and its final stage and GDS were made outside
 make on the routed database, so ``build/`` holds the top only through
-``5_route.odb``. The top's RC and global-route checks, the final-layout floorplan check and ``make signoff``
+``5_route.odb``. The top's RC and global-route checks and ``make signoff``
 end to end are not in this record. The slice is R18's.
 
 The next work, from what this run showed:

@@ -148,7 +148,7 @@ proc scan_successors {net} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]])} {
       lappend inputs $iterm
-    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lassign [scan_successors [$output getNet]] more more_ports
