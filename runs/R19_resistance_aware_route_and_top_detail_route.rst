@@ -194,13 +194,33 @@ complete and holds every flop at both levels, and the one miss is
 ``vfu_slice utilization 56.2%`` against the 48% target and its 4% tolerance
 on the final slice, where the tree, repair and hold buffers have been added.
 
+The RC and global-route checks at the top
+-----------------------------------------
+
+``tests/rc`` (``rc-check`` and ``grt-check`` with ``LEVEL=geyser_vfu``,
+commit cbf77cd, on the global-route database of the stage and the final
+layout above; each check's bad case was rejected):
+
+.. code-block:: text
+
+   rc: stock RC puts 4147 of 18303 nets (22.7%) within 10%, 11371 under and 2785 over
+   rc: fitted RC puts 7114 of 18303 nets (38.9%) within 10%, 7483 under and 3706 over
+   rc: FAIL geyser_vfu 38.9% of nets within 10%, target 90%
+   rc: setup WNS -77.7 ps at global route, -170.6 ps extracted, difference -92.9 ps, limit 30 ps
+   rc: 34064 endpoints compared, 232 met 15 ps at global route and fail extracted
+   rc: FAIL geyser_vfu WNS differs by -92.9 ps, 232 endpoints fail after meeting the margin
+
+The layer RC was fitted to the slice (R15), and the top's estimates fall
+short of extraction on most nets. The extracted side is a layout without
+the ECO and with 590 router violations, and the slices' lead grew in
+routing, so the 92.9 ps are not the estimate's error alone.
+
 Not done in this run
 --------------------
 
 The top's ECO was not run, and its final stage and GDS were made outside
 make on the routed database, so ``build/`` holds the top only through
-``5_route.odb``. The top's RC and global-route checks and ``make signoff``
-end to end are not in this record. The slice is R18's.
+``5_route.odb``. ``make signoff`` end to end was not run. The slice is R18's.
 
 The next work, from what this run showed:
 
