@@ -215,18 +215,64 @@ short of extraction on most nets. The extracted side is a layout without
 the ECO and with 590 router violations, and the slices' lead grew in
 routing, so the 92.9 ps are not the estimate's error alone.
 
+Sign-off run of the top
+-----------------------
+
+``signoff run signoff/geyser_vfu.toml -j 8`` ran from a worktree of commit
+cbf77cd whose ``build/`` held that final layout and GDS and R18's slice, in
+3,660 s (the DRC deck most of it). Its verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL geyser_vfu (not signed off): 9 passed; failed: gatesim, size, equiv, rtl, crossings, placement, grid, antenna, power, ir, corners, parasitics; open: structure, macros, routing, drc, lvs, slack, clocks, electrical, levels, record; not applicable: frozen, rebuilt, faults
+
+Every group named as failed failed only on its pending row (``nothing fails
+under the pending row ...: remove the row``): gate-level simulation, size,
+equivalence, RTL, crossings, placement, grid, antennas, power (21.3 mW),
+IR drop, corners and parasitics pass on this layout, and their rows were
+removed. The open items, as the run gave them:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.17059 ns (at least 0), u_l1_return.slot_owed[25]$_SDFFE_PN0P_/QN to u_slice_0/beat_valid; 689 of 23757 endpoints miss, by 21.8 ns in all
+   fail hold/func/SS: -0.091403 ns (at least 0), u_slice_0/addr_line[152] to u_coalescer.g_set[0].u_set.line[152]$_DFF_P_/D; 744 of 23752 endpoints miss, by 16.01 ns in all
+   fail hold/func/FF: -0.07904 ns (at least 0), u_slice_0/addr_line[152] to u_coalescer.g_set[0].u_set.line[152]$_DFF_P_/D; 2334 of 23752 endpoints miss, by 43.28 ns in all
+   fail slew/func/SS: 1896 pins over; worst u_coalescer.g_set[1].u_set.line[554]$_DFF_P_/D 0.8341 ns (at most 0.2), hold55895/Y 0.8108 ns (at most 0.2)
+   fail port_skew/func/SS/clk: 0.066431 ns (at most 0.05), u_coalescer.g_set[0].u_set.line[1330]$_DFF_P_/CLK at 0.9231, mean 0.8567; 45 of 2874 port registers over
+   fail slew/func/TT: 110.34 ps (at most 60), u_coalescer.g_set[0].u_set.line[187]$_DFF_P_/CLK; 36 of 8849 pins over
+   fail shorts: 88 shorts: VSS to beat_data[397] to net39320 to net47138, VDD to clknet_3_7_1_u_coalescer.g_set[0].u_set.line_clk to net42181, ...
+   fail rule/V6.S.1-2-3: 66556 of 'Min. spacing between V6 : 45nm' at (26.48, 412.02) in geyser_vfu, ... (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+   fail lef/vfu_slice: 1 differences from the LEF that the layout was made with: the obstructions on M6
+   fail vfu_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   error run: runs/signoff.csv has no row for geyser_vfu: run once with --record, and commit it
+
+The routing group fails 24 of its 28 rule items on the router's leftovers,
+which lie at the strips' edges beside the slices (x near 20 to 27 um and 311
+to 313 um). The run puts the V6 markers in the grid's via arrays; the top's
+plan gives the M2 to M7 connect, whose stacked vias pass V6, no cut pitch,
+which is the likely cause (not yet confirmed on the markers). The levels
+item failed because the worktree's build folder held no sign-off run of the
+slice. The structure group also named six constant outputs
+(``l1req_addr[5:0]``, a line address's byte offset) and the unread reserved
+bit ``op_instr[63]``; both are fixed by the interface and are now listed
+under ``[[allow]]`` with that reason, after which ``--only structure`` passed
+on the same layout. The run was made without ``--record``, so
+``runs/signoff.csv`` has no top row.
+
 Not done in this run
 --------------------
 
 The top's ECO was not run, and its final stage and GDS were made outside
 make on the routed database, so ``build/`` holds the top only through
-``5_route.odb``. ``make signoff`` end to end was not run. The slice is R18's.
+``5_route.odb``. ``make signoff`` end to end was not run, and the sign-off
+run above is of a layout made outside make. The slice is R18's.
 
 The next work, from what this run showed:
 
 - The slice with ``-resistance_aware``, once the ECO judges the setup of its
   hold cells on routed wires (the trial above lost 125 ps there), and then
   the top again on the new slice's views.
+- The top's grid: the 66,556 V6 markers, likely the M2 to M7 connect's cut pitch.
 - The top's detailed route converges slowly in the channels and strips
   (590 violations after twenty iterations); the congestion there (the map
   above) is the first thing to relieve, at placement.

@@ -33,6 +33,17 @@ output_pct = [0.0, 30.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["l1req_addr[0]", "l1req_addr[1]", "l1req_addr[2]", "l1req_addr[3]", "l1req_addr[4]", "l1req_addr[5]"]
+reason = "requests are for whole 64-byte lines, so the byte offset bits of l1req_addr are 0 (Interface, L1 request port)"
+
+[[allow]]
+what = "unread_input"
+names = ["op_instr[63]"]
+reason = "bit 63 of the instruction word is reserved and must be 0 (Interface, operand instruction fields)"
+
 # Macros
 [[macro]]
 name = "fakeram7_64x256"

@@ -21,7 +21,10 @@ is 77.7 ps short after repair (R19, against 129.2 ps in R18). It was
 routed in detail, with 590 router violations left after twenty iterations,
 and its final stage and GDS were made outside make without the ECO:
 extracted, setup is -170.6 ps and hold -91.4 ps, since the slices' clock
-pins lead the top's flops by 548 to 612 ps after routing (R19).
+pins lead the top's flops by 548 to 612 ps after routing. `signoff run` on
+that layout passes gate-level simulation, equivalence, crossings, power, IR
+drop, antennas and corners, and leaves slack, clocks, slew, routing, DRC
+(V6 spacing in the grid) and 88 shorts open (R19).
 
 ![vfu_slice final layout, run R18](runs/pictures/vfu_slice_final.png)
 
@@ -111,7 +114,11 @@ Open (each stands in `signoff/pending`):
   violations after its 20 iterations); its ECO was not run, and the final
   stage made outside make from the routed database reads -170.6 ps of setup
   and -91.4 ps of hold, with the slices' clock pins 548 to 612 ps ahead of
-  the top's flops against the plan's 470 to 540 ps (R19). Its placement came out at -65.4 ps, past the -50 ps
+  the top's flops against the plan's 470 to 540 ps; flat timing agrees
+  (-203.3 ps into the slices, hold -111.6 ps out of them), and its sign-off
+  run leaves slack, clocks, 1,896 slew misses, routing, V6 spacing in the
+  grid and 88 shorts open (R19). `make signoff` has not been run end to
+  end, and the top's sign-off run is of a layout made outside make. Its placement came out at -65.4 ps, past the -50 ps
   target, on the same RTL and scripts that placed it at -1.2 ps in R16.
 - The same option took the slice's global route from -63.9 to -14.5 ps in
   a trial outside the flow, but the trial's ECO then lost 125 ps on hold
