@@ -224,7 +224,7 @@ without macros.
    * - R19
      - top (slice trial)
      - d019c85, M = 2
-     - top: global route converged with resistance-aware layers, routed in detail (capped at 20 iterations), final stage and GDS outside make without the ECO; slice trial through its final stage outside the flow
+     - top: global route converged with resistance-aware layers, routed in detail (capped at 20 iterations), final stage, GDS and sign-off run outside make without the ECO (open on slack, clocks, slew, routing, DRC, shorts); slice trial through its final stage outside the flow
      - top -66.3 first, -77.7 at global route after repair, -170.6 extracted at the final stage; slice trial -14.5 at global route, -39.4 extracted, -148.3 final after its ECO
      - top -0.568 at global route after repair, -10.7 extracted
      - top -5.0 slow, -2.1 fast at global route after repair; -91.4 slow, -79.0 fast extracted
@@ -258,7 +258,9 @@ slice's sign-off run used four. Its trial tree stages and global routes ran
 outside the flow with three or four threads. R19 ran the top's global route
 under make on 7403f6d with eight threads in the working tree, and its
 detailed route with eight threads outside make, from a worktree of that
-commit in a build folder of its own; the slice trial ran outside the flow
+commit in a build folder of its own, where the final stage, GDS, clock
+report, flat timing, RC checks and the top's sign-off run (eight cores) also
+ran from a worktree of cbf77cd; the slice trial ran outside the flow
 with three to six threads on a copy of the project whose slice plan asks for
 the option.
 
