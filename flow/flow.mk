@@ -161,10 +161,11 @@ slice-final: $(addprefix $(BUILD)/vfu_slice/6_final.,gds v def sdc spef) $(BUILD
 slice-abstract: $(addprefix $(SLICE_VIEWS)/,vfu_slice.lef vfu_slice_slow.lib vfu_slice_fast.lib vfu_slice_typ.lib)
 slice-eco: $(BUILD)/vfu_slice/5_eco.odb
 
-# Sign-off run of the slice on the routed results, in its own folder
+# Sign-off run of the slice on the routed results, in its own folder, its figures recorded in
+# runs/signoff.csv
 .PHONY: slice-signoff
 slice-signoff: $(addprefix $(BUILD)/vfu_slice/6_final.,gds v def sdc spef)
-	signoff run signoff/vfu_slice.toml -j $(THREADS) --out $(BUILD)/signoff/vfu_slice
+	signoff run signoff/vfu_slice.toml -j $(THREADS) --record --out $(BUILD)/signoff/vfu_slice
 
 .PHONY: top-setup top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-signoff
 top-setup: $(BUILD)/geyser_vfu/setup/technology.tcl
@@ -177,9 +178,10 @@ top-route: $(BUILD)/geyser_vfu/5_route.odb
 top-eco: $(BUILD)/geyser_vfu/5_eco.odb
 top-final: $(addprefix $(BUILD)/geyser_vfu/6_final.,gds v def sdc spef) $(BUILD)/geyser_vfu/reports/6_final.clock.rpt
 
-# Sign-off run of the top on the routed results, in its own folder
+# Sign-off run of the top on the routed results, in its own folder, its figures recorded in
+# runs/signoff.csv
 top-signoff: $(addprefix $(BUILD)/geyser_vfu/6_final.,gds v def sdc spef)
-	signoff run signoff/geyser_vfu.toml -j $(THREADS) --out $(BUILD)/signoff/geyser_vfu
+	signoff run signoff/geyser_vfu.toml -j $(THREADS) --record --out $(BUILD)/signoff/geyser_vfu
 
 # Floorplan and scan check of the placed levels, then its bad-input case, which must be rejected
 .PHONY: floorplan-check
