@@ -27,10 +27,16 @@ set plan(macro_gds) [list [file join [file dirname $views] 6_final.gds]]
 set plan(macro_cover_layer) M6
 
 # Clock the slices ahead of the top's registers by the slices' own insertion delay, which their
-# slow views give as 330 to 518 ps (mean flop arrival 502 ps in the slice's clock report, R15), from
-# a tree of their own that starts beside the clock port
+# slow views give as 330 to 518 ps (mean flop arrival 498.7 ps in the slice's clock report, R18),
+# from a tree of their own that starts beside the clock port. The tree stage sets the lead on
+# estimated wires, and on R19's extracted final layout each slice led by 28.5 to 86.7 ps more than
+# at its tree stage (mean 56 ps): the slices' trunk, routed on M6 and M7, came out 54 ps faster than
+# its M5 estimate, and the top's flops 33 ps later. The window is therefore 56 ps below the slices'
+# insertion, so that after routing they lead by about that insertion. On the same placement the tree
+# stage then needed 1,665 fewer hold cells, and global route read -38.0 ps after repair against
+# -77.7 ps (run R20, outside make).
 set plan(early_clock_masters) {vfu_slice}
-set plan(early_clock_lead) {470 540}
+set plan(early_clock_lead) {415 485}
 set plan(early_clock_tree) clk
 
 # Spread of the core clock's flops that the tree stage trims to, in ps at the slow corner. The tree
@@ -148,9 +154,12 @@ set plan(straps) {
 set plan(connects) {{M1 M2} {M2 M7} {M7 M8} {M8 M9}}
 set plan(macro_connects) {{M6 M7}}
 set plan(supply_pins) M9
+# The M2 to M7 stack's V6 cuts stood 34 nm apart in pdngen's default arrays, against the rules' 45
+# nm (V6.S.1-2-3 on 66,556 vias in R19's sign-off run); at a cut pitch of 78 nm they stand 46 nm
+# apart, as in the slices' M6 to M7 connect.
 set plan(cut_pitch) {
   {M1 M2} {}
-  {M2 M7} {}
+  {M2 M7} {-cut_pitch {0.078 0.078}}
   {M7 M8} {}
   {M8 M9} {-cut_pitch {0.114 0.114}}
   {M6 M7} {-cut_pitch {0.078 0.078}}
