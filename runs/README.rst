@@ -232,6 +232,17 @@ without macros.
      - top 590 router markers
      - 
      - `R19 <R19_resistance_aware_route_and_top_detail_route.rst>`_
+   * - R20
+     - top
+     - d019c85, M = 2
+     - ECO stage under make on R19's routed top (its reroute at 1,597 violations after nineteen iterations, not finished in the run); final stage restores the slices' own abstract; top from its grid stage to global route outside make with the V6 cut pitch and the lower lead window
+     - -38.0 at global route after repair (R19: -77.7); ECO edit estimate -135.2 on R19's route
+     - -0.743 at global route after repair
+     - -13.1 slow, -38.7 fast at global route after repair
+     - 0
+     - ECO reroute 1,597 router markers after 19 iterations
+     - 
+     - `R20 <R20_top_eco_grid_vias_and_slice_lead.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -262,7 +273,11 @@ commit in a build folder of its own, where the final stage, GDS, clock
 report, flat timing, RC checks and the top's sign-off run (eight cores) also
 ran from a worktree of cbf77cd; the slice trial ran outside the flow
 with three to six threads on a copy of the project whose slice plan asks for
-the option.
+the option. R20 ran the top's ECO stage under make on b160838 (its routed database
+from R19) with eight threads in the working tree, and the top from its grid
+stage to global route on 71c8754's plan with six threads outside make, from
+a worktree in a build folder of its own; its detailed route was started
+there too.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes; it
 is a generated file. Its slice rows come from R18's final slice.

@@ -24,7 +24,12 @@ extracted, setup is -170.6 ps and hold -91.4 ps, since the slices' clock
 pins lead the top's flops by 548 to 612 ps after routing. `signoff run` on
 that layout passes gate-level simulation, equivalence, crossings, power, IR
 drop, antennas and corners, and leaves slack, clocks, slew, routing, DRC
-(V6 spacing in the grid) and 88 shorts open (R19).
+(V6 spacing in the grid) and 88 shorts open (R19). The ECO stage under
+make rerouted that route for four and a half hours and stood at 1,597
+violations, more than it started from (R20). With a cut pitch on the grid's
+M2 to M7 vias (their V6 cuts were 34 nm apart) and the slices' lead window
+lowered by the 56 ps that routing added, the top reads -38.0 ps at global
+route after repair, on the same placement (R20, outside make).
 
 ![vfu_slice final layout, run R18](runs/pictures/vfu_slice_final.png)
 
@@ -36,14 +41,16 @@ RTL of commit `d019c85` (M = 2) with the flow of commits `90059a7` to
 stage (commit `26c87fa`) reads R17's post-route ECO of R15's route. The
 top's figures come from run R18, on the same RTL and that final slice, with
 the flow of commits `dd2ee8c` (through the tree) and `db26bf7` (global
-route), and its global-route figures from R19 on commit `7403f6d`; the function figures
+route), its global-route figures from R19 on commit `7403f6d`, and those
+with the grid's cut pitch and the new lead window from R20 on commit
+`71c8754` (outside make); the function figures
 come from R13, on commit `d019c85`, and the bench's new staging-buffer test
 (`9cc85be`). The channel width comes from R4 on `9bfdeac`, whose top
 floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) | R15, R18, R19 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) (R19); -38.0 ps at global route after repair with the slices' lead window lowered (TNS -0.74 ns; hold -13.1 ps, -38.7 ps at FF) (R20) | R15, R18, R19, R20 |
 | return latency, last beat to first writeback | 11 cycles at most | 9 cycles (`FIGURE return_latency`) | bench `test=workload`, R13 |
 | coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 (`FIGURE vec4_cycles`); 8 at M = 4 | bench `test=workload`, R13 |
 | merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
@@ -120,6 +127,14 @@ Open (each stands in `signoff/pending`):
   grid and 88 shorts open (R19). `make signoff` has not been run end to
   end, and the top's sign-off run is of a layout made outside make. Its placement came out at -65.4 ps, past the -50 ps
   target, on the same RTL and scripts that placed it at -1.2 ps in R16.
+- The top's ECO under make, on R19's route, did not finish in R20: its
+  reroute stood at 1,597 violations after nineteen iterations. Of R19's 590
+  router markers, 323 lie inside the slices' outlines at their edge pins and
+  175 in the west ends of the channels between slices 1 and 4 (R20); the top
+  needs room for its vias at the slices' pins before its route, and then its
+  ECO, can converge. The plan's V6 cut pitch and lead window (R20) have been
+  run only to global route; the DRC deck has not read that grid, and the
+  slices' lead after routing with the new window is not measured.
 - The same option took the slice's global route from -63.9 to -14.5 ps in
   a trial outside the flow, but the trial's ECO then lost 125 ps on hold
   cells that it judged on estimated wires (R19), so the slice's plan does
