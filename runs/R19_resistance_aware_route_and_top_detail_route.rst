@@ -132,7 +132,7 @@ with both corners in one session:
 (the instance count holds the fill cells). The GDS stream holds the eight
 slices' GDS (``stream: wrote ... 6_final.gds with 210 cells``; the SRAMs
 inside the slices have no layout, which the platform allows). The layout
-picture is ``runs/pictures/geyser_vfu_final.png``.
+picture was ``runs/pictures/geyser_vfu_final.png`` (replaced in R20).
 
 The clock report on that final layout (``flow/scripts/clock_report.tcl``,
 one corner a session) explains most of the loss from global route:

@@ -33,23 +33,60 @@ extraction, one corner a session, and edited it in a session of its own
 These figures take the extracted parasitics for the nets that the ECO left
 alone and placement estimates for the 6,520 that it touched, so they hold
 only until those nets are routed. The stage's detailed route then started
-from R19's route, which the router had left with 590 violations, and went
-through the following counts in its first nineteen iterations
-(``build/geyser_vfu/reports/eco.route.log``):
+from R19's route, which the router had left with 590 violations, and its
+violation counts ran (``build/geyser_vfu/reports/eco.route.log``):
 
 .. code-block:: text
 
-   28172 5794 4598 2737 2157 1827 1611 1481 1385 1342 1234 1142 1090 1065 1015 922 895 2130 1597
+   28172 5794 4598 2737 2157 1827 1611 1481 1385 1342 1234 1142 1090 1065 1015 922 895 2130 1597 1351 1294
 
 Its iterations took 2 to 12 minutes each up to the eleventh, and 14 to 42
 minutes each after that but for one of 6 minutes, on two to four of the
-eight threads (CPU time over elapsed time), as in R19's route; after four
-and a half hours it stood at 1,597 violations, more than the 590 it started
-from. The ECO's reroute of a route that the router
-had capped does not converge any better than that route did: the top's
-detailed route has to come out clean (or nearly) before its ECO is worth
-running. The stage was in its twentieth and last iteration when this record
-was written.
+eight threads (CPU time over elapsed time), as in R19's route. The stage
+ended after 19,769 s (5.5 hours), its route capped, with more violations
+than it started from, and its own extraction, one corner a session, read:
+
+.. code-block:: text
+
+   check: 0 antenna violations after 0 repair rounds
+   check: 1294 routing violations
+   check: 0 signal nets without wires
+   timing: 5_eco.slow default setup WNS -170.6 ps TNS -9421.2 ps hold WNS 6.3 ps TNS 0.0 ps
+   check: 5_eco.slow 1927 slew, 1 capacitance, 0 fanout violations
+   timing: 5_eco.fast default setup WNS 99.7 ps TNS 0.0 ps hold WNS -9.5 ps TNS -83.3 ps
+   stage: eco done after 19769 s
+
+The ECO took hold from -91.4 / -79.0 ps to +6.3 / -9.5 ps (slow / fast)
+and setup TNS from -21.8 to -9.4 ns, but not the worst setup path (-170.6
+ps, into slice 0 from the L1 return's ``slot_owed`` register, whose cause
+is the slices' lead, below). The ECO's reroute of a route that the router
+had capped converges no better than that route did: the top's detailed
+route has to come out clean, or nearly, before its ECO is worth running.
+``build/`` now holds the top's ``5_eco.odb`` made by make (its inputs those
+of commit b160838).
+
+The flow's final script (commit 4ed9317, with the macro restore below) then
+ran outside make on a copy of that database, in a build folder of its own,
+and its clock report one corner a session:
+
+.. code-block:: text
+
+   cells: final 268028 instances, 8849 flops, 283 clock gates, 32650 buffers, 5810 inverters, 8 macros, 11552 SLVT
+   macros: 8 macros hold their own LEF's master again, 8 M6 covers removed
+   timing: final slow setup WNS -170.6 ps TNS -7383.5 ps hold WNS -1.8 ps TNS -3.7 ps
+   timing: final fast setup WNS 111.3 ps TNS 0.0 ps hold WNS -9.5 ps TNS -83.3 ps
+   clock: 6_final slow, clk: 8668 flops from 777.1 to 940.0 ps, mean 855.7 ps, skew 162.8 ps
+   clock: 6_final slow, worst slew 119.7 ps at u_coalescer.g_set[0].u_set.line[187]$_DFF_P_/CLK over 9140 clock pins
+   clock: lead 550.7 ps is outside 470 to 540 ps
+
+(the instance count holds the fill cells). After the ECO's reroute the
+slices lead by 487.3 to 550.7 ps at the slow corner (R19 without the ECO:
+548.4 to 611.8 ps), since the mean flop arrival fell from 911.2 to 855.7
+ps while the spread grew to 162.8 ps (R19: 134.2 ps); at the fast and
+typical corners the spread is 111.3 and 123.1 ps and the insertion 600.3
+and 718.5 ps, over their limits of 80 / 90 ps and 600 / 700 ps. The GDS,
+flat timing and sign-off run were not made on this layout within the run.
+Its picture is ``runs/pictures/geyser_vfu_final.png``.
 
 The final stage gives the slices their own abstract again
 ----------------------------------------------------------
@@ -215,11 +252,10 @@ channels' west ends.
 Not done in this run
 --------------------
 
-- The top's ECO stage under make had not finished when this record was
-  written, so ``build/`` holds no ECO, final stage, GDS or sign-off run of
-  the top made by make, and ``make signoff`` has not been run end to end.
-  The last sign-off run of the top is still R19's, of a layout made outside
-  make.
+- The top's ECO ran under make, but its final stage only outside make, and
+  no GDS, flat timing or sign-off run was made of it; ``make signoff`` has
+  not been run end to end. The last sign-off run of the top is still R19's,
+  of a layout made outside make without the ECO.
 - The top with the new plan was not routed in detail within this run; the
   V6 fix has not been read by the DRC deck, and the slices' lead after
   routing with the new window is not yet measured.

@@ -235,12 +235,12 @@ without macros.
    * - R20
      - top
      - d019c85, M = 2
-     - ECO stage under make on R19's routed top (its reroute at 1,597 violations after nineteen iterations, not finished in the run); final stage restores the slices' own abstract; top from its grid stage to global route outside make with the V6 cut pitch and the lower lead window
-     - -38.0 at global route after repair (R19: -77.7); ECO edit estimate -135.2 on R19's route
-     - -0.743 at global route after repair
-     - -13.1 slow, -38.7 fast at global route after repair
+     - ECO stage under make on R19's routed top, final stage outside make on it (no GDS or sign-off run); final stage restores the slices' own abstract; top from its grid stage to global route outside make with the V6 cut pitch and the lower lead window
+     - -170.6 extracted after the ECO; -38.0 at global route after repair with the new plan (R19: -77.7)
+     - -7.38 final after the ECO; -0.743 at global route with the new plan
+     - +6.3 slow, -9.5 fast extracted after the ECO; -13.1 slow, -38.7 fast at global route with the new plan
      - 0
-     - ECO reroute 1,597 router markers after 19 iterations
+     - ECO reroute 1,294 router markers
      - 
      - `R20 <R20_top_eco_grid_vias_and_slice_lead.rst>`_
 

@@ -63,3 +63,6 @@ layer assignment (no overflow), scaled as above.
 ``geyser_vfu_final.png`` is the top's final layout of R19, saved by the flow's
 final script (run outside make on the routed database, without the ECO) as
 ``geyser_vfu.final.png``, scaled like the top's placement picture.
+In run R20 ``geyser_vfu_final.png`` was replaced by the top's final layout
+after its ECO under make, saved by the flow's final script (run outside make
+on the ECO's database) as ``geyser_vfu.final.png`` and scaled the same way.

@@ -25,8 +25,10 @@ pins lead the top's flops by 548 to 612 ps after routing. `signoff run` on
 that layout passes gate-level simulation, equivalence, crossings, power, IR
 drop, antennas and corners, and leaves slack, clocks, slew, routing, DRC
 (V6 spacing in the grid) and 88 shorts open (R19). The ECO stage under
-make rerouted that route for four and a half hours and stood at 1,597
-violations, more than it started from (R20). With a cut pitch on the grid's
+make repaired hold on that route (+6.3 ps slow, -9.5 ps fast, extracted) but
+not the worst setup path (-170.6 ps, into slice 0), and its reroute ended
+after 5.5 hours with 1,294 router violations, more than it started from
+(R20). With a cut pitch on the grid's
 M2 to M7 vias (their V6 cuts were 34 nm apart) and the slices' lead window
 lowered by the 56 ps that routing added, the top reads -38.0 ps at global
 route after repair, on the same placement (R20, outside make).
@@ -127,8 +129,10 @@ Open (each stands in `signoff/pending`):
   grid and 88 shorts open (R19). `make signoff` has not been run end to
   end, and the top's sign-off run is of a layout made outside make. Its placement came out at -65.4 ps, past the -50 ps
   target, on the same RTL and scripts that placed it at -1.2 ps in R16.
-- The top's ECO under make, on R19's route, did not finish in R20: its
-  reroute stood at 1,597 violations after nineteen iterations. Of R19's 590
+- The top's ECO under make, on R19's route, repaired hold (+6.3 ps slow,
+  -9.5 ps fast) but left setup at -170.6 ps, and its reroute ended with
+  1,294 router violations (R20); its final stage ran only outside make, and
+  no GDS or sign-off run was made of it. Of R19's 590
   router markers, 323 lie inside the slices' outlines at their edge pins and
   175 in the west ends of the channels between slices 1 and 4 (R20); the top
   needs room for its vias at the slices' pins before its route, and then its
