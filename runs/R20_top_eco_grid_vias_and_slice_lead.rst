@@ -58,8 +58,8 @@ than it started from, and its own extraction, one corner a session, read:
 
 The ECO took hold from -91.4 / -79.0 ps to +6.3 / -9.5 ps (slow / fast)
 and setup TNS from -21.8 to -9.4 ns, but not the worst setup path (-170.6
-ps, into slice 0 from the L1 return's ``slot_owed`` register, whose cause
-is the slices' lead, below). The ECO's reroute of a route that the router
+ps, into slice 0 from the L1 return's ``slot_owed`` register; after the
+ECO, slice 0 is the slice that leads the top's flops by the most, below). The ECO's reroute of a route that the router
 had capped converges no better than that route did: the top's detailed
 route has to come out clean, or nearly, before its ECO is worth running.
 ``build/`` now holds the top's ``5_eco.odb`` made by make (its inputs those

@@ -276,8 +276,9 @@ with three to six threads on a copy of the project whose slice plan asks for
 the option. R20 ran the top's ECO stage under make on b160838 (its routed database
 from R19) with eight threads in the working tree, and the top from its grid
 stage to global route on 71c8754's plan with six threads outside make, from
-a worktree in a build folder of its own; its detailed route was started
-there too.
+a worktree in a build folder of its own, where its detailed route was
+started too; the top's final stage and clock report on the ECO's database
+ran outside make with eight threads in another build folder.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes; it
 is a generated file. Its slice rows come from R18's final slice.
