@@ -194,6 +194,40 @@ set 1 to set 0, and -34.6 ps from slice 3's ``addr_line`` outputs into
 them, which the ECO's hold repair has to take. The congestion map is as
 R19's (the channels' west ends and both strips carry the most wire).
 
+The top with the new plan, routed
+---------------------------------
+
+The detailed route of that global route (the flow's ``route.tcl``, six
+threads, lowest CPU priority while the ECO ran beside it) stopped at its
+iteration cap after 16,424 s:
+
+.. code-block:: text
+
+   45754 16549 16389 5636 4318 3569 3078 2682 2513 2304 1708 1537 1346 1230 1151 1007 884 1665 1059 861 771
+   check: 771 routing violations
+
+against R19's 590 from the same kind of route. The flow's final stage ran
+outside make on the routed database, without an ECO (``5_route.odb`` copied
+to ``5_eco.odb``), with eight threads, and the clock report one corner a
+session:
+
+.. code-block:: text
+
+   timing: final slow setup WNS -152.3 ps TNS -10332.2 ps hold WNS -91.6 ps TNS -28020.5 ps
+   timing: final fast setup WNS 139.9 ps TNS 0.0 ps hold WNS -91.9 ps TNS -51932.6 ps
+   clock: 6_final slow, clk: 8668 flops from 846.8 to 987.2 ps, mean 911.4 ps, skew 140.4 ps
+
+The slices now lead the top's flops by 499.4 to 563.5 ps at the slow corner
+after routing (R19: 548.4 to 611.8 ps; at this run's tree stage 461.6 to
+483.8 ps): lowering the window took the lead down by about 48 ps, but three
+slices (0, 1 and 2, at the north) are still over the final limit of 540 ps.
+The path from the L1 return's ``slot_owed`` register into slice 0 went from
+-170.6 to -143.1 ps; the worst setup path is now the coalescer's compare
+(-152.3 ps), and hold misses by -91.6 ps (slow) and -91.9 ps (fast) from
+the slices' ``addr_line`` outputs into the coalescer's line registers,
+which the ECO's hold repair has to take, as it took R19's -91.4 ps above.
+The top's mean flop arrival (911.4 ps) and spread (140.4 ps) are as R19's.
+
 Where R19's detailed route left its violations
 ----------------------------------------------
 
@@ -256,9 +290,9 @@ Not done in this run
   no GDS, flat timing or sign-off run was made of it; ``make signoff`` has
   not been run end to end. The last sign-off run of the top is still R19's,
   of a layout made outside make without the ECO.
-- The top with the new plan was not routed in detail within this run; the
-  V6 fix has not been read by the DRC deck, and the slices' lead after
-  routing with the new window is not yet measured.
+- The top with the new plan was routed and taken through the final stage
+  only outside make, without an ECO, GDS or sign-off run; the V6 fix has not
+  been read by the DRC deck.
 - The slice is unchanged (R18); its ``-resistance_aware`` trial waits for
   the ECO to judge hold cells on routed wires (R19).
 
@@ -267,5 +301,6 @@ The next work, from what this run showed:
 - Room for the top's vias at the slices' edge pins, and less density at the
   channels' west ends, so that the top's detailed route converges; then the
   top's ECO.
-- The top's detailed route, final stage and sign-off on the new plan, with
-  the clock report's lead and the DRC deck's reading of the grid.
+- The top's sign-off run on the new plan, for the DRC deck's reading of the
+  grid, and the slices' lead at the north (slices 0 to 2 over 540 ps after
+  routing).

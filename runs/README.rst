@@ -240,7 +240,7 @@ without macros.
      - -7.38 final after the ECO; -0.743 at global route with the new plan
      - +6.3 slow, -9.5 fast extracted after the ECO; -13.1 slow, -38.7 fast at global route with the new plan
      - 0
-     - ECO reroute 1,294 router markers
+     - ECO reroute 1,294 router markers; new plan's route 771 (final stage without ECO: setup -152.3, hold -91.9)
      - 
      - `R20 <R20_top_eco_grid_vias_and_slice_lead.rst>`_
 

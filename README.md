@@ -136,9 +136,11 @@ Open (each stands in `signoff/pending`):
   router markers, 323 lie inside the slices' outlines at their edge pins and
   175 in the west ends of the channels between slices 1 and 4 (R20); the top
   needs room for its vias at the slices' pins before its route, and then its
-  ECO, can converge. The plan's V6 cut pitch and lead window (R20) have been
-  run only to global route; the DRC deck has not read that grid, and the
-  slices' lead after routing with the new window is not measured.
+  ECO, can converge. With the plan's V6 cut pitch and lead window (R20,
+  outside make) the top's route stopped with 771 violations, and its final
+  stage without an ECO read -152.3 ps of setup (R19: -170.6 ps) and -91.9 ps
+  of hold, the slices leading by 499.4 to 563.5 ps after routing (R19: 548.4
+  to 611.8 ps); the DRC deck has not read that grid.
 - The same option took the slice's global route from -63.9 to -14.5 ps in
   a trial outside the flow, but the trial's ECO then lost 125 ps on hold
   cells that it judged on estimated wires (R19), so the slice's plan does
