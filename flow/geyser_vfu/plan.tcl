@@ -157,9 +157,20 @@ set plan(supply_pins) M9
 # The M2 to M7 stack's V6 cuts stood 34 nm apart in pdngen's default arrays, against the rules' 45
 # nm (V6.S.1-2-3 on 66,556 vias in R19's sign-off run); at a cut pitch of 78 nm they stand 46 nm
 # apart, as in the slices' M6 to M7 connect.
+#
+# The same stack, seven cuts wide under each 0.544 um M7 strap, put a pad of 0.50 um on M3 to M6 at
+# each of the strap's rails, 0.54 um apart, which closed about fourteen M3 tracks under each strap:
+# 202 of the 771 markers that the top's route left with R20's plan lie under the strap pair at x =
+# 26.5 to 28 um, where the channels meet the west strip, and 68 under the pair at x = 318 to 320 um
+# in the east strip, mostly M3 shorts with the stacks. Two cuts a layer leave pads of 0.11 to 0.12
+# um (three M3 tracks); the stack's resistance rises from about 20 to 39 ohm at the set-up's via
+# resistances, small beside the 5.4 um of M2 rail that each stack feeds (about 250 ohm). With the
+# grid rebuilt so on R20's global route, the router's first four iterations left 36,100, 8,279,
+# 7,075 and 2,069 violations, against 45,754, 16,549, 16,389 and 5,636 (M3 shorts at the first
+# 1,191 against 6,607) (run R21).
 set plan(cut_pitch) {
   {M1 M2} {}
-  {M2 M7} {-cut_pitch {0.078 0.078}}
+  {M2 M7} {-cut_pitch {0.078 0.078} -max_columns 2}
   {M7 M8} {}
   {M8 M9} {-cut_pitch {0.114 0.114}}
   {M6 M7} {-cut_pitch {0.078 0.078}}
