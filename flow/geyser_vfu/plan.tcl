@@ -26,6 +26,17 @@ set plan(macro_gds) [list [file join [file dirname $views] 6_final.gds]]
 # 263,837 on R15's placed top, 181,496 of it on M3).
 set plan(macro_cover_layer) M6
 
+# Routing blocks beside the slices' east and west edges, as {layer inside outside} in um, which the
+# grid stage draws and the final stage removes. The global router's cells are 0.57 um wide, and the
+# cell that holds a slice's edge pin lies mostly inside the slice, so global route took the pins'
+# nets up to M5, M6 and M7 in that cell (161 guides on M5 and M6 straddled slice 3's edges), and the
+# detailed router put those via stacks on the pins, inside the slices' M5 obstruction and M6 cover:
+# 521 of the 531 markers that the route left with the grid's stacks narrowed lie at the slices' east
+# and west edges (run R21). Obstructing the slices' cut layers in their route view did not move them.
+# With M5 and M6 blocked for 1 um outside those edges and M7 for 1 um either side, no M5 or M6 guide
+# straddles slice 3's edges, and the pins' nets leave along M4 and go up outside (run R21).
+set plan(macro_edge_blocks) {{M5 0 1.0} {M6 0 1.0} {M7 1.0 1.0}}
+
 # Clock the slices ahead of the top's registers by the slices' own insertion delay, which their
 # slow views give as 330 to 518 ps (mean flop arrival 498.7 ps in the slice's clock report, R18),
 # from a tree of their own that starts beside the clock port. The tree stage sets the lead on
@@ -34,9 +45,13 @@ set plan(macro_cover_layer) M6
 # its M5 estimate, and the top's flops 33 ps later. The window is therefore 56 ps below the slices'
 # insertion, so that after routing they lead by about that insertion. On the same placement the tree
 # stage then needed 1,665 fewer hold cells, and global route read -38.0 ps after repair against
-# -77.7 ps (run R20, outside make).
+# -77.7 ps (run R20, outside make). The tree stage set the leads at the top of that window (461.6
+# to 483.8 ps), and on R20's route with the grid's stacks narrowed they came out at 495.1 to 559.1 ps
+# (mean 527.0 ps, 28 ps over the slices' insertion; slices 0 and 1 over the final limit of 540 ps),
+# with hold at -83.1 ps from slice 0's addr_line outputs into the coalescer (run R21, trial Y). The
+# window is therefore 25 ps lower again.
 set plan(early_clock_masters) {vfu_slice}
-set plan(early_clock_lead) {415 485}
+set plan(early_clock_lead) {390 460}
 set plan(early_clock_tree) clk
 
 # Spread of the core clock's flops that the tree stage trims to, in ps at the slow corner. The tree

@@ -81,6 +81,23 @@ if {[info exists plan(macro_cover_layer)]} {
   puts "macros: $restored macros hold their own LEF's master again, $removed $plan(macro_cover_layer) covers removed"
 }
 
+# Remove the edge blocks that the grid stage drew beside the macros for the router
+set edge_boxes [macro_edge_boxes]
+set removed 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  set box [$obstruction getBBox]
+  if {[list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $edge_boxes} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+if {$removed != [llength $edge_boxes]} {
+  error "macros: [llength $edge_boxes] edge blocks expected, $removed found and removed"
+}
+if {$removed > 0} {
+  puts "macros: $removed edge blocks removed"
+}
+
 # Write the database and its netlist, DEF and SDC, leaving the cells without timing out of the netlist
 save_stage 6_final
 write_def [file join $build 6_final.def]

@@ -344,3 +344,31 @@ proc microns {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Routing blocks beside the macros' east and west edges (plan macro_edge_blocks), as a list of
+# {layer xMin yMin xMax yMax} in database units: for each entry {layer inside outside}, a strip along
+# each such edge of every macro instance, from inside um within the macro to outside um beyond it
+proc macro_edge_boxes {} {
+  global plan
+  set boxes {}
+  if {![info exists plan(macro_edge_blocks)]} {
+    return $boxes
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $plan(macro_masters)} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach entry $plan(macro_edge_blocks) {
+      lassign $entry layer inside outside
+      if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} {
+        error "macros: edge block layer $layer is not in the technology"
+      }
+      lappend boxes [list $layer [expr {[$box xMin] - [dbu $outside]}] [$box yMin] \
+        [expr {[$box xMin] + [dbu $inside]}] [$box yMax]]
+      lappend boxes [list $layer [expr {[$box xMax] - [dbu $inside]}] [$box yMin] \
+        [expr {[$box xMax] + [dbu $outside]}] [$box yMax]]
+    }
+  }
+  return $boxes
+}

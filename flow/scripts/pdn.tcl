@@ -52,4 +52,14 @@ if {[info exists plan(macro_cover_layer)]} {
   puts "macros: $covered macros covered on $plan(macro_cover_layer)"
 }
 
+# Keep the router's vias off the macros' east and west edge pins (plan macro_edge_blocks)
+set edge_boxes [macro_edge_boxes]
+foreach box $edge_boxes {
+  lassign $box name x0 y0 x1 y1
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $name] $x0 $y0 $x1 $y1
+}
+if {[llength $edge_boxes] > 0} {
+  puts "macros: [llength $edge_boxes] edge blocks on [lsort -unique [lmap box $edge_boxes {lindex $box 0}]]"
+}
+
 save_stage 2_pdn
