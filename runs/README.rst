@@ -243,6 +243,17 @@ without macros.
      - ECO reroute 1,294 router markers; new plan's route 771 (final stage without ECO: setup -152.3, hold -91.9)
      - 
      - `R20 <R20_top_eco_grid_vias_and_slice_lead.rst>`_
+   * - R21
+     - top
+     - d019c85, M = 2
+     - R20's global route outside make: cut obstructions over the slices (trial X, stopped), the grid's stacks two cuts wide (trial Y: detailed route, final stage, GDS and sign-off run without the ECO), routing blocks beside the slices' edges (trial Z: global route again, then detailed route, 376 router markers at iteration 18 of 20 when recorded); the top under make with the new plan to global route, its route started
+     - Y: -152.4 extracted; Z: -18.5 at global route on the same netlist; under make -50.1 at global route after repair
+     - Y: -8.10 extracted
+     - Y: -83.1 slow, -76.6 fast extracted; under make -4.5 slow, -9.2 fast at global route
+     - 0 (Z, under make)
+     - Y: 531 router markers; sign-off DRC passes, 51 shorts, IR 3.94%
+     - 
+     - `R21 <R21_top_route_grid_stacks_and_edge_pins.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -278,7 +289,16 @@ from R19) with eight threads in the working tree, and the top from its grid
 stage to global route on 71c8754's plan with six threads outside make, from
 a worktree in a build folder of its own, where its detailed route was
 started too; the top's final stage and clock report on the ECO's database
-ran outside make with eight threads in another build folder.
+ran outside make with eight threads in another build folder. R21 ran its
+three trials outside make with seven threads each, two side by side, each in
+a build folder of its own, from R20's global route (scripts of a worktree of
+71c8754, with each trial's change made by a script of its own); trial Y's
+final stage, GDS, clock report and sign-off run ran from a worktree of
+c07feed, whose build folder held the slice's own sign-off run. The top ran
+under make on 4a8c972 from its floorplan to global route with eight threads
+in the working tree, and its detailed route was started there.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes; it
-is a generated file. Its slice rows come from R18's final slice.
+is a generated file. Its slice rows come from R18's final slice, and its
+top rows from the final layout of R21's trial Y, made outside make without
+the ECO.

@@ -66,3 +66,6 @@ final script (run outside make on the routed database, without the ECO) as
 In run R20 ``geyser_vfu_final.png`` was replaced by the top's final layout
 after its ECO under make, saved by the flow's final script (run outside make
 on the ECO's database) as ``geyser_vfu.final.png`` and scaled the same way.
+In run R21 ``geyser_vfu_final.png`` was replaced by the final layout of its
+trial Y (R20's global route with the grid's stacks narrowed, routed and taken
+through the final script outside make, without the ECO), scaled the same way.

@@ -31,7 +31,14 @@ after 5.5 hours with 1,294 router violations, more than it started from
 (R20). With a cut pitch on the grid's
 M2 to M7 vias (their V6 cuts were 34 nm apart) and the slices' lead window
 lowered by the 56 ps that routing added, the top reads -38.0 ps at global
-route after repair, on the same placement (R20, outside make).
+route after repair, on the same placement (R20, outside make). With the
+grid's M2 to M7 stacks two cuts wide, which opens M3 under the M7 straps,
+that global route routed in detail to 531 violations, all but ten of them at
+the slices' east and west edge pins, and its final layout (without the ECO)
+passes DRC in `signoff run` but fails static IR drop (3.94%, the first run
+that counts the slices' power) and leaves slack (-152.4 ps setup, -83.1 ps
+hold), clocks, slew, routing, 51 shorts and the level check open (R21,
+outside make).
 
 ![vfu_slice final layout, run R18](runs/pictures/vfu_slice_final.png)
 
@@ -45,14 +52,17 @@ top's figures come from run R18, on the same RTL and that final slice, with
 the flow of commits `dd2ee8c` (through the tree) and `db26bf7` (global
 route), its global-route figures from R19 on commit `7403f6d`, and those
 with the grid's cut pitch and the new lead window from R20 on commit
-`71c8754` (outside make); the function figures
+`71c8754` (outside make), and the top's final and sign-off figures from
+R21's trial Y (commit `c07feed`'s grid on R20's global route, outside
+make), with its global route under make from R21 on commit `4a8c972`; the
+function figures
 come from R13, on commit `d019c85`, and the bench's new staging-buffer test
 (`9cc85be`). The channel width comes from R4 on `9bfdeac`, whose top
 floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) (R19); -38.0 ps at global route after repair with the slices' lead window lowered (TNS -0.74 ns; hold -13.1 ps, -38.7 ps at FF) (R20) | R15, R18, R19, R20 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) (R19); -38.0 ps at global route after repair with the slices' lead window lowered (TNS -0.74 ns; hold -13.1 ps, -38.7 ps at FF) (R20); -152.4 ps extracted without the ECO (`signoff run`, 391 of 23,757 endpoints; hold -83.1 ps at SS, -76.6 ps at FF) (R21, trial Y); under make with the plan of `4a8c972`, -50.1 ps at global route after repair (hold -4.5 ps, -9.2 ps at FF) (R21) | R15, R18, R19, R20, R21 |
 | return latency, last beat to first writeback | 11 cycles at most | 9 cycles (`FIGURE return_latency`) | bench `test=workload`, R13 |
 | coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 (`FIGURE vec4_cycles`); 8 at M = 4 | bench `test=workload`, R13 |
 | merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
@@ -61,7 +71,7 @@ floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 | slice utilization | 48% at RTL freeze | 49.2% placed | R15 |
 | channels between slices | 12 um at most | 11.88 um | R4 |
 | SLVT share | 28% of instances at most | slice 0.6% placed (R15), 2,020 of 87,621 final (2.3%, fill included, R18); top 3.8% placed (R18), 4.5% at global route (R19) | R15, R18, R19 |
-| static IR drop | 3% per rail | slice: no miss in `signoff run`; sum of both levels 2.92% on VDD, 2.83% on VSS with the top's wires estimated at the tree stage and default activity (`make ir-sum`) | R15 |
+| static IR drop | 3% per rail | slice: no miss in `signoff run`; sum of both levels 2.92% on VDD, 2.83% on VSS with the top's wires estimated at the tree stage and default activity (`make ir-sum`) (R15); top's `signoff run` with the slices' power: 3.94% on VDD, 3.44% on VSS against its 2%, worst at the slices (R21, trial Y) | R15, R21 |
 | pre-route RC against extraction | 90% of nets within 10% | slice 47.6% with the fitted RC, 33.5% with the platform's | R15 |
 | global route to extracted WNS | within 30 ps, no endpoint that met failing | slice 29.5 ps apart, 12 endpoints that met 15 ps fail | R15 |
 
@@ -141,6 +151,18 @@ Open (each stands in `signoff/pending`):
   stage without an ECO read -152.3 ps of setup (R19: -170.6 ps) and -91.9 ps
   of hold, the slices leading by 499.4 to 563.5 ps after routing (R19: 548.4
   to 611.8 ps); the DRC deck has not read that grid.
+- R21 took R20's global route outside make. Narrowing the grid's M2 to M7
+  stacks to two cuts removed the router's violations in the channels' west
+  ends and the east strip (232 and 104 in R20, none and one now); 521 of
+  the 531 left lie at the slices' east and west edge pins, where global
+  route took the pins' nets up to M5 to M7 in routing cells that lie mostly
+  inside the slices. The plan now blocks M5 to M7 beside those edges (commit
+  `4a8c972`), and lowers the slices' lead window by 25 ps, since they led by
+  495.1 to 559.1 ps after routing. The final layout of that route, without
+  the ECO, passes DRC in `signoff run` (V6 spacing fixed) and the level's
+  figures are in `runs/signoff.csv`, but static IR drop fails at 3.94% with
+  the slices' power counted, which no earlier run did; the grid's path from
+  its M9 pins to the slices has not been analysed.
 - The same option took the slice's global route from -63.9 to -14.5 ps in
   a trial outside the flow, but the trial's ECO then lost 125 ps on hold
   cells that it judged on estimated wires (R19), so the slice's plan does
