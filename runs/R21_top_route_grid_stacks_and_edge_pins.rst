@@ -200,21 +200,26 @@ along M4 and goes up outside:
 Global route had no overflow and read -18.5 ps setup and +1.7 ps hold on the
 same netlist (R20: -38.0 ps after repair).
 
-Its detailed route (the flow's ``route.tcl``) ran beside the make run
-below and had not finished when this record was written; its counts after
-nineteen of its twenty-one iterations (0 to 18), against trial Y's and R20's:
+Its detailed route (the flow's ``route.tcl``), which ran beside the make
+run below, ended at its cap after 3 hours 2 minutes:
 
 .. code-block:: text
 
    R20:     45754 16549 16389 5636 4318 3569 3078 2682 2513 2304 1708 1537 1346 1230 1151 1007  884 1665 1059  861  771
    trial Y: 36100  8279  7075 2069 1679 1577 1400 1299 1244 1148  923  843  811  781  663  641  620 1148  643  559  531
-   trial Z: 38631 12388 12015 3866 2685 2137 1926 1722 1551 1375 1024  745  665  574  505  404  343 1235  376
+   trial Z: 38631 12388 12015 3866 2685 2137 1926 1722 1551 1375 1024  745  665  574  505  404  343 1235  376  302  246
+   check: 246 routing violations
+   timing: route default setup WNS -18.5 ps TNS -156.8 ps hold WNS 1.7 ps TNS 0.0 ps
 
-Counted from 0, trial Z is below trial Y at iterations 11 to 16 and 18
-(376 against 643 at iteration 18), and above it at iterations 0 to 10, on a
-global route made afresh, and at iteration 17, where each of these routes
-jumps (1,235 against 1,148). Where its last markers lie was
-not read within the run. The plan takes the edge blocks (commit 4a8c972).
+Counted from 0, trial Z is below trial Y at iterations 11 to 16 and 18 to
+20, and above it at iterations 0 to 10, on a global route made afresh, and
+at iteration 17, where each of these routes jumps (1,235 against 1,148).
+Its 246 markers, sorted as above: 78 at the slices' west edges and 62 at
+their east edges (trial Y: 302 and 219), now M2 to M4 only, mostly M3
+shorts and M4 end-of-line keep-outs, with no M5 or M6 short left there;
+68 in the east strip (43 of them with VDD or VSS, M3), 15 in the channels'
+west ends and 23 elsewhere. The plan takes the edge blocks (commit 4a8c972).
+Trial Z's final stage, GDS and sign-off run were not made.
 
 The top under make with the new plan, to global route
 -----------------------------------------------------
@@ -250,6 +255,8 @@ Not done in this run
 
 - Trial X was stopped after its thirteenth iteration, so its markers were
   not sorted; trial Z's final stage, GDS and sign-off run were not made.
+- The markers that trial Z left at the slices' edges (M3 and M4) and in the
+  east strip were not read further.
 - No ECO ran on any of these routes, and none of the detailed routes here
   was made under make; ``make signoff`` has not been run end to end.
 - The IR drop that the sign-off run found with the slices' power was not

@@ -246,12 +246,12 @@ without macros.
    * - R21
      - top
      - d019c85, M = 2
-     - R20's global route outside make: cut obstructions over the slices (trial X, stopped), the grid's stacks two cuts wide (trial Y: detailed route, final stage, GDS and sign-off run without the ECO), routing blocks beside the slices' edges (trial Z: global route again, then detailed route, 376 router markers at iteration 18 of 20 when recorded); the top under make with the new plan to global route, its route started
+     - R20's global route outside make: cut obstructions over the slices (trial X, stopped), the grid's stacks two cuts wide (trial Y: detailed route, final stage, GDS and sign-off run without the ECO), routing blocks beside the slices' edges (trial Z: global route again, then detailed route, 246 router markers); the top under make with the new plan to global route, its route started
      - Y: -152.4 extracted; Z: -18.5 at global route on the same netlist; under make -50.1 at global route after repair
      - Y: -8.10 extracted
      - Y: -83.1 slow, -76.6 fast extracted; under make -4.5 slow, -9.2 fast at global route
      - 0 (Z, under make)
-     - Y: 531 router markers; sign-off DRC passes, 51 shorts, IR 3.94%
+     - Y: 531 router markers, sign-off DRC passes, 51 shorts, IR 3.94%; Z: 246 router markers
      - 
      - `R21 <R21_top_route_grid_stacks_and_edge_pins.rst>`_
 

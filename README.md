@@ -150,15 +150,18 @@ Open (each stands in `signoff/pending`):
   outside make) the top's route stopped with 771 violations, and its final
   stage without an ECO read -152.3 ps of setup (R19: -170.6 ps) and -91.9 ps
   of hold, the slices leading by 499.4 to 563.5 ps after routing (R19: 548.4
-  to 611.8 ps); the DRC deck has not read that grid.
+  to 611.8 ps); R21's sign-off run read that grid (below).
 - R21 took R20's global route outside make. Narrowing the grid's M2 to M7
   stacks to two cuts removed the router's violations in the channels' west
   ends and the east strip (232 and 104 in R20, none and one now); 521 of
   the 531 left lie at the slices' east and west edge pins, where global
   route took the pins' nets up to M5 to M7 in routing cells that lie mostly
   inside the slices. The plan now blocks M5 to M7 beside those edges (commit
-  `4a8c972`), and lowers the slices' lead window by 25 ps, since they led by
-  495.1 to 559.1 ps after routing. The final layout of that route, without
+  `4a8c972`); with them, R20's netlist routed again globally and in detail
+  to 246 router violations (140 at the edges, none of them an M5 or M6
+  short, and 68 in the east strip). The plan also lowers the slices' lead
+  window by 25 ps, since they led by 495.1 to 559.1 ps after routing. The
+  final layout of the narrow-stack route, without
   the ECO, passes DRC in `signoff run` (V6 spacing fixed) and the level's
   figures are in `runs/signoff.csv`, but static IR drop fails at 3.94% with
   the slices' power counted, which no earlier run did; the grid's path from
