@@ -149,7 +149,10 @@ if {$step eq "route"} {
   read_db $edited
   set block [ord::get_db_block]
   set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
-  set route_options [list -verbose 1 -droute_end_iter 20 -output_drc [report_file eco.drc.rpt]]
+  # Iterations 0 to 12. The slice's ECO route ends clean after iteration 9 (R18). On R20's top, the
+  # router stood at 1,090 violations after iteration 12 (1 h 34 min of iterations), took 3 h 38 min
+  # more for iterations 13 to 20, at 6 to 42 min each, and ended at 1,294 (its least 895, after 16).
+  set route_options [list -verbose 1 -droute_end_iter 12 -output_drc [report_file eco.drc.rpt]]
   set log [report_file eco.route.log]
   if {[catch {tee -file $log [concat detailed_route $route_options]}]} {
     set handle [open $log]
