@@ -17,6 +17,10 @@ IR_TOP_SETUP ?= $(BUILD)/geyser_vfu/setup/technology.tcl
 IR_SLICE_VIEWS ?= $(BUILD)/vfu_slice/abstract
 # Liberty of the slice at the top, default the plan's typical view
 IR_TOP_MACRO_LIBS ?=
+# Each instance's power, from each level's sign-off run (its workload on the final netlist); set
+# empty, the script propagates a default input activity instead
+IR_SLICE_POWER ?= $(BUILD)/signoff/vfu_slice/power/instances.tsv
+IR_TOP_POWER ?= $(BUILD)/signoff/geyser_vfu/power/instances.tsv
 
 IR_CASE_BAD := $(IR_PROJECT)/tests/cases/ir_bad/feeds.tcl
 
@@ -35,20 +39,34 @@ endef
 # The slice alone and as fed by the top's grid
 ir-slice:
 	$(call ir_level,vfu_slice,$(IR_BUILD)/vfu_slice.ir,IR_SETUP=$(IR_SLICE_SETUP) IR_ODB=$(IR_SLICE_ODB) \
-	  IR_SPEF=$(IR_SLICE_SPEF) IR_TOP_ODB=$(IR_TOP_ODB))
+	  IR_SPEF=$(IR_SLICE_SPEF) IR_TOP_ODB=$(IR_TOP_ODB) IR_POWER_TSV=$(IR_SLICE_POWER))
 
 # The top with every slice loaded by the slice's power; an empty IR_TOP_SPEF estimates from placement
 ir-top: ir-slice
 	$(call ir_level,geyser_vfu,$(IR_BUILD)/geyser_vfu.ir,IR_SETUP=$(IR_TOP_SETUP) IR_ODB=$(IR_TOP_ODB) \
-	  IR_SPEF=$(IR_TOP_SPEF) IR_SLICE_REPORT=$(IR_BUILD)/vfu_slice.ir IR_MACRO_LIBS="$(IR_TOP_MACRO_LIBS)")
+	  IR_SPEF=$(IR_TOP_SPEF) IR_SLICE_REPORT=$(IR_BUILD)/vfu_slice.ir IR_MACRO_LIBS="$(IR_TOP_MACRO_LIBS)" \
+	  IR_POWER_TSV=$(IR_TOP_POWER))
 
 # The bad case's slice, fed at its west end alone
 ir-bad:
 	$(call ir_level,vfu_slice,$(IR_BUILD)/ir_bad/vfu_slice.ir,IR_SETUP=$(IR_SLICE_SETUP) IR_ODB=$(IR_SLICE_ODB) \
-	  IR_SPEF=$(IR_SLICE_SPEF) IR_CASE=$(IR_CASE_BAD))
+	  IR_SPEF=$(IR_SLICE_SPEF) IR_CASE=$(IR_CASE_BAD) IR_POWER_TSV=$(IR_SLICE_POWER))
 
-# Add the levels per rail, then check that the bad case is rejected
-ir-sum: ir-top ir-bad
+# A power report with an unread line, which the script must refuse
+IR_CASE_POWER_BAD := $(IR_PROJECT)/tests/cases/ir_power_bad/instances.tsv
+.PHONY: ir-power-bad
+ir-power-bad:
+	@mkdir -p $(IR_BUILD)/ir_power_bad
+	@{ QT_QPA_PLATFORM=offscreen PROJECT=$(IR_PROJECT) LEVEL=vfu_slice IR_REPORT=$(IR_BUILD)/ir_power_bad/vfu_slice.ir \
+	  SLICE_VIEWS=$(IR_SLICE_VIEWS) IR_SETUP=$(IR_SLICE_SETUP) IR_ODB=$(IR_SLICE_ODB) IR_SPEF=$(IR_SLICE_SPEF) \
+	  IR_POWER_TSV=$(IR_CASE_POWER_BAD) $(OPENROAD) -no_init -no_splash -exit $(IR_DIR)/ir.tcl; \
+	  echo $$? > $(IR_BUILD)/ir_power_bad/status; } > $(IR_BUILD)/ir_power_bad/log 2>&1
+	@if [ "$$(cat $(IR_BUILD)/ir_power_bad/status)" = 0 ] || ! grep -q "ir: unread line" $(IR_BUILD)/ir_power_bad/log; then \
+	  echo "ir-power-bad: FAIL, the bad power report was not refused"; exit 1; fi
+	@echo "ir-power-bad: bad power report tests/cases/ir_power_bad refused: $$(grep -o 'ir: unread line.*' $(IR_BUILD)/ir_power_bad/log | head -1)"
+
+# Add the levels per rail, then check that the bad cases are rejected
+ir-sum: ir-top ir-bad ir-power-bad
 	@tclsh $(IR_DIR)/sum.tcl $(IR_BUILD)/vfu_slice.ir $(IR_BUILD)/geyser_vfu.ir | tee $(IR_BUILD)/sum.rpt; \
 	  real=$${PIPESTATUS[0]}; \
 	  echo "ir-sum: bad case tests/cases/ir_bad, expected to fail"; \

@@ -17,9 +17,9 @@ source [file join $project flow $level plan.tcl]
 
 # Defaults, which a case file may replace
 #
-# The sign-off power check takes its activity from the workload run on the final netlist. That run
-# is not repeated here, so every input toggles 0.1 times a cycle at 50% duty (OpenSTA's own default),
-# and the activity is propagated through the logic.
+# The sign-off power check takes its activity from the workload run on the final netlist. Without
+# that run's power report (IR_POWER_TSV), every input toggles 0.1 times a cycle at 50% duty (OpenSTA's
+# own default), and the activity is propagated through the logic.
 set ir(activity) 0.1
 set ir(duty) 0.5
 set ir(macro_mw) {fakeram7_64x256 2.5 fakeram7_128x64 1.5}
@@ -96,6 +96,61 @@ set_power_activity -input -activity $ir(activity) -duty $ir(duty)
 puts "ir: input activity $ir(activity) at duty $ir(duty)"
 tee -file [file join $work $level.power.rpt] {report_power -digits 4}
 
+# Or take each instance's power from a sign-off run's power/instances.tsv, which holds the power of
+# the workload on the final netlist, the figure that sign-off's own drop analysis loads. A line that
+# is not an instance of this block with its cell and a power in W stops the script.
+set tsv_watts [dict create]
+if {[info exists ::env(IR_POWER_TSV)] && $::env(IR_POWER_TSV) ne ""} {
+  set tsv $::env(IR_POWER_TSV)
+  if {![file exists $tsv]} {
+    error "ir: no power report $tsv"
+  }
+  set handle [open $tsv]
+  set rows [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  set header "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  if {[lindex $rows 0] ne $header} {
+    error "ir: $tsv does not start with the header of a sign-off power report"
+  }
+  set block [ord::get_db_block]
+  set total 0.0
+  foreach row [lrange $rows 1 end] {
+    set fields [split $row "\t"]
+    lassign $fields name cell - - - watts
+    if {[llength $fields] != 6 || ![string is double -strict $watts] || $watts < 0} {
+      error "ir: unread line '$row' in $tsv"
+    }
+    # The database escapes the brackets of a register's name, which the report leaves bare
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ir: $tsv names $name, which is not in $::env(IR_ODB)"
+    }
+    if {[[$inst getMaster] getName] ne $cell} {
+      error "ir: $tsv gives $name as $cell, the database as [[$inst getMaster] getName]"
+    }
+    dict set tsv_watts [$inst getName] $watts
+    if {![[$inst getMaster] isBlock]} {
+      set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    }
+    set total [expr {$total + $watts}]
+  }
+  # Every cell that draws current must have a line
+  set missing 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $tsv_watts [$inst getName]] && ![[$inst getMaster] isBlock]
+        && [[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      incr missing
+    }
+  }
+  if {$missing > 0} {
+    error "ir: $missing cells of $::env(IR_ODB) have no line in $tsv"
+  }
+  puts [format "ir: power of %d instances from %s, %.2f mW" [dict size $tsv_watts] $tsv [expr {$total * 1e3}]]
+}
+
 # Load each macro with its power, and each slice with the power from its own run
 set block [ord::get_db_block]
 set slice_mw ""
@@ -119,7 +174,12 @@ foreach inst [$block getInsts] {
   if {![dict exists $ir(macro_mw) $master]} {
     error "ir: no power for macro [$inst getName] ($master)"
   }
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $ir(macro_mw) $master] * 1e-3}]
+  # A macro draws the larger of its power in the sign-off run and the specification's figure
+  set watts [expr {[dict get $ir(macro_mw) $master] * 1e-3}]
+  if {[dict exists $tsv_watts [$inst getName]] && [dict get $tsv_watts [$inst getName]] > $watts} {
+    set watts [dict get $tsv_watts [$inst getName]]
+  }
+  set_pdnsim_inst_power -inst [$inst getName] -power $watts
   incr macros
 }
 puts "ir: $macros macros loaded with [dict get $ir(macro_mw)] mW"
@@ -186,6 +246,11 @@ if {$level eq "geyser_vfu"} {
 }
 
 # Analyze one net and return its supply, worst drop in V and total power in W
+#
+# With the same instance powers, grid and feeds, PSM reads more drop in this session, which has read
+# the Liberty, the SDC and the SPEF, than in one that has read the database alone, as sign-off's own
+# script does: 11.3 mV against 3.33 mV on R18's final slice with the power of its sign-off run (R22).
+# The cause has not been found; this script's figure is the higher one.
 proc analyze {net label} {
   global work level
   set voltages [file join $work $level.$label.$net.csv]
