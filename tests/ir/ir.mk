@@ -71,6 +71,7 @@ ir-sum: ir-top ir-bad ir-power-bad
 	  real=$${PIPESTATUS[0]}; \
 	  echo "ir-sum: bad case tests/cases/ir_bad, expected to fail"; \
 	  tclsh $(IR_DIR)/sum.tcl $(IR_BUILD)/ir_bad/vfu_slice.ir $(IR_BUILD)/geyser_vfu.ir | tee $(IR_BUILD)/ir_bad/sum.rpt; \
-	  if ! grep -q 'rails over' $(IR_BUILD)/ir_bad/sum.rpt; then echo "ir-sum: FAIL, the bad case was not rejected"; exit 1; fi; \
+	  if ! grep -q 'rails over' $(IR_BUILD)/ir_bad/sum.rpt || ! grep -q 'vfu_slice at .* over its share' $(IR_BUILD)/ir_bad/sum.rpt; then \
+	    echo "ir-sum: FAIL, the bad case was not rejected on its sum and on the slice's share"; exit 1; fi; \
 	  echo "ir-sum: bad case rejected"; \
 	  exit $$real

@@ -37,6 +37,13 @@ if {[regexp -line {^\s*(power\.)?sources\.|^\s*\[power\.sources\]} $config]} {
   error "ir: signoff/$level.toml names power sources, which this script does not read"
 }
 
+# With a sign-off run's power report (IR_POWER_TSV), the session reads the database alone, as
+# sign-off's own drop analysis does, and takes each instance's power from the report. With the same
+# powers, grid and feeds, PSM reads about three times the drop in a session that has read the
+# Liberty, the SDC and the SPEF: 11.3 mV against 3.33 mV on R18's final slice, in sign-off's own
+# script with those files read and without (R22); the cause has not been found.
+set use_tsv [expr {[info exists ::env(IR_POWER_TSV)] && $::env(IR_POWER_TSV) ne ""}]
+
 # Load the level at the typical corner, where sign-off reads power
 read_db $::env(IR_ODB)
 source $tech(liberty_messages)
@@ -48,9 +55,29 @@ foreach lib [concat $tech(typ_libs) $tech(typ_driver_libs) $macro_libs] {
   if {![file exists $lib]} {
     error "ir: no Liberty $lib"
   }
-  read_liberty $lib
+  if {!$use_tsv} {
+    read_liberty $lib
+  }
 }
-puts "ir: $level from $::env(IR_ODB), macros by $macro_libs"
+if {$use_tsv} {
+  puts "ir: $level from $::env(IR_ODB), no Liberty read"
+} else {
+  puts "ir: $level from $::env(IR_ODB), macros by $macro_libs"
+}
+
+# The supply voltage of the typical corner, from its first library's voltage map
+proc typical_supply {lib} {
+  set handle [open $lib rb]
+  if {[string match *.gz $lib]} {
+    zlib push gunzip $handle
+  }
+  set text [read $handle]
+  close $handle
+  if {![regexp {voltage_map\s*\(\s*VDD\s*,\s*([0-9.]+)\s*\)} $text -> volts]} {
+    error "ir: no VDD voltage map in $lib"
+  }
+  return $volts
+}
 
 # Connect the supply pins of cells added after the grid. A placed database leaves the repair buffers
 # open, and PSM silently drops the power of a cell on no supply net.
@@ -75,32 +102,73 @@ if {[open_supply_pins] > 0} {
 puts "ir: $open_pins open supply pins connected in this session"
 
 # Give M8 and M9 resistance in kohm/um, because the platform leaves them at none (PSM-0021)
-source $tech(set_rc)
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
-# Read the functional mode, which the sign-off power check uses too
-set placed_only [expr {$::env(IR_SPEF) eq ""}]
-set ::clock_tree_built [expr {!$placed_only}]
-read_sdc [file join $project constraints $level func.sdc]
-if {$placed_only} {
-  estimate_parasitics -placement
-  puts "ir: no SPEF, so wires are estimated from placement and clocks are ideal"
+set extra_rc {M8 8.4e-3 M9 8.9e-3}
+if {!$use_tsv} {
+  source $tech(set_rc)
+  dict for {layer kohm} $extra_rc {
+    set_layer_rc -layer $layer -resistance $kohm
+  }
 } else {
-  set_propagated_clock [all_clocks]
-  read_spef $::env(IR_SPEF)
+  # Without Liberty there are no command units for set_layer_rc. Give the database's layers the same
+  # resistance per square (the platform's per-micron figure at the layer's width) and its cuts the
+  # same per cut, as sign-off sets the database's layers.
+  set handle [open $tech(set_rc)]
+  set rules [dict create]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-(layer|via)\s+(\S+)\s+-resistance\s+(\S+)} $line -> kind name kohm]} {
+      dict set rules $name [list $kind $kohm]
+    }
+  }
+  close $handle
+  dict for {layer kohm} $extra_rc {
+    dict set rules $layer [list layer $kohm]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  dict for {name rule} $rules {
+    lassign $rule kind kohm
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL"} {
+      error "ir: $tech(set_rc) names $name, which the technology lacks"
+    }
+    if {$kind eq "layer"} {
+      $layer setResistance [expr {$kohm * 1e3 * [$layer getWidth] / double($dbu)}]
+    } else {
+      $layer setResistance [expr {$kohm * 1e3}]
+    }
+  }
+  if {![dict exists $rules M1] || ![dict exists $rules V1]} {
+    error "ir: no resistance for M1 or V1 in $tech(set_rc)"
+  }
+  puts "ir: resistance of [dict size $rules] layers and cuts set in the database"
 }
 
-# Estimate the cells' power
-set_power_activity -input -activity $ir(activity) -duty $ir(duty)
-puts "ir: input activity $ir(activity) at duty $ir(duty)"
-tee -file [file join $work $level.power.rpt] {report_power -digits 4}
+# Read the functional mode, which the sign-off power check uses too, and estimate the cells' power
+set placed_only [expr {$::env(IR_SPEF) eq ""}]
+if {$use_tsv} {
+  set volts [typical_supply [lindex $tech(typ_libs) 0]]
+  set_pdnsim_net_voltage -net VDD -voltage $volts
+  set_pdnsim_net_voltage -net VSS -voltage 0
+  puts "ir: supply $volts V from [file tail [lindex $tech(typ_libs) 0]]"
+} else {
+  set ::clock_tree_built [expr {!$placed_only}]
+  read_sdc [file join $project constraints $level func.sdc]
+  if {$placed_only} {
+    estimate_parasitics -placement
+    puts "ir: no SPEF, so wires are estimated from placement and clocks are ideal"
+  } else {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(IR_SPEF)
+  }
+  set_power_activity -input -activity $ir(activity) -duty $ir(duty)
+  puts "ir: input activity $ir(activity) at duty $ir(duty)"
+  tee -file [file join $work $level.power.rpt] {report_power -digits 4}
+}
 
 # Or take each instance's power from a sign-off run's power/instances.tsv, which holds the power of
 # the workload on the final netlist, the figure that sign-off's own drop analysis loads. A line that
 # is not an instance of this block with its cell and a power in W stops the script.
 set tsv_watts [dict create]
-if {[info exists ::env(IR_POWER_TSV)] && $::env(IR_POWER_TSV) ne ""} {
+if {$use_tsv} {
   set tsv $::env(IR_POWER_TSV)
   if {![file exists $tsv]} {
     error "ir: no power report $tsv"
@@ -174,10 +242,11 @@ foreach inst [$block getInsts] {
   if {![dict exists $ir(macro_mw) $master]} {
     error "ir: no power for macro [$inst getName] ($master)"
   }
-  # A macro draws the larger of its power in the sign-off run and the specification's figure
+  # A macro draws the specification's figure on top of its power in the sign-off run, as sign-off
+  # adds it
   set watts [expr {[dict get $ir(macro_mw) $master] * 1e-3}]
-  if {[dict exists $tsv_watts [$inst getName]] && [dict get $tsv_watts [$inst getName]] > $watts} {
-    set watts [dict get $tsv_watts [$inst getName]]
+  if {[dict exists $tsv_watts [$inst getName]]} {
+    set watts [expr {$watts + [dict get $tsv_watts [$inst getName]]}]
   }
   set_pdnsim_inst_power -inst [$inst getName] -power $watts
   incr macros
@@ -246,11 +315,6 @@ if {$level eq "geyser_vfu"} {
 }
 
 # Analyze one net and return its supply, worst drop in V and total power in W
-#
-# With the same instance powers, grid and feeds, PSM reads more drop in this session, which has read
-# the Liberty, the SDC and the SPEF, than in one that has read the database alone, as sign-off's own
-# script does: 11.3 mV against 3.33 mV on R18's final slice with the power of its sign-off run (R22).
-# The cause has not been found; this script's figure is the higher one.
 proc analyze {net label} {
   global work level
   set voltages [file join $work $level.$label.$net.csv]

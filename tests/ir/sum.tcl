@@ -3,6 +3,25 @@
 lassign $argv slice_report top_report
 set limit_pct 3.0
 
+# Each level's share of it, from the level's limits (ir_drop_pct)
+proc share {level} {
+  set file [file join [file dirname [info script]] .. .. signoff $level.limits.toml]
+  if {![file exists $file]} {
+    puts "ir-sum: no limits file $file"
+    exit 1
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^ir_drop_pct\s*=\s*([0-9.]+)\s*$} $text -> pct]} {
+    puts "ir-sum: no ir_drop_pct in $file"
+    exit 1
+  }
+  return $pct
+}
+set share_pct(vfu_slice) [share vfu_slice]
+set share_pct(geyser_vfu) [share geyser_vfu]
+
 # Read a level's figures, and stop on a missing file or a line that is not a figure
 proc read_figures {file} {
   if {![file exists $file]} {
@@ -57,6 +76,7 @@ puts "ir-sum: slice fed from [dict get $slice in_place_source]"
 
 # Add the slice in place to the top's worst, rail by rail
 set failed 0
+set share_failed 0
 puts [format "ir-sum: %-4s %22s %22s %22s %18s %14s" rail "slice alone" "slice in place" "top" "top at slices" "sum"]
 foreach rail {VDD VSS} {
   set own [figure $slice own_${rail}_mv $slice_report]
@@ -75,10 +95,19 @@ foreach rail {VDD VSS} {
     incr failed
   }
   puts [format "ir-sum: %-4s %22s %22s %22s %15.2f mV %6.3f%% %s" $rail {*}$cells $at_slices $sum_pct $verdict]
+  # Each level within its share: the slice in place, and the top with the slices' current taken
+  # where its vias land on their pins
+  foreach {level value} [list vfu_slice $in_place geyser_vfu $top_drop] {
+    set pct [expr {100 * $value / ($supply * 1e3)}]
+    if {$pct > $share_pct($level)} {
+      puts [format "ir-sum: %-4s %s at %.3f%%, over its share of %s%%" $rail $level $pct $share_pct($level)]
+      incr share_failed
+    }
+  }
 }
 
-if {$failed > 0} {
-  puts "ir-sum: FAIL, $failed rails over $limit_pct% of the supply"
+if {$failed > 0 || $share_failed > 0} {
+  puts "ir-sum: FAIL, $failed rails over $limit_pct% of the supply, $share_failed level figures over their shares"
   exit 1
 }
-puts "ir-sum: PASS, both rails within $limit_pct% of the supply"
+puts "ir-sum: PASS, both rails within $limit_pct% of the supply, and each level within its share"
