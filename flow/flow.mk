@@ -119,15 +119,24 @@ endef
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call final_rules,$(level))))
 
 # Clock tree report of a level's stage at each corner, with its bad-input case, which must be
-# rejected: level, stage, and what the stage's extraction needs
+# rejected: level, stage, and what the stage's extraction needs. Every corner runs; the target fails
+# after them if any missed a limit, and then leaves no report, so that it runs again.
 define clock_rules
 $(BUILD)/$(1)/reports/$(2).clock.rpt: $(BUILD)/$(1)/$(2).odb $(3) $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/stages.tcl \
   $(PROJECT)/tests/cases/clock_tight_skew/limits.tcl
-	$$(call run_stage,$(1),$(2).clock_slow,clock_report,STAGE=$(2) CORNER=slow)
-	$$(call run_stage,$(1),$(2).clock_fast,clock_report,STAGE=$(2) CORNER=fast)
-	$$(call run_stage,$(1),$(2).clock_typ,clock_report,STAGE=$(2) CORNER=typ)
+	@failed=""; \
+	for corner in slow fast typ; do \
+	  $$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk clock-corner CLOCK_LEVEL=$(1) CLOCK_STAGE=$(2) CLOCK_CORNER=$$$$corner \
+	    || failed="$$$$failed $$$$corner"; \
+	done; \
+	if [ -n "$$$$failed" ]; then echo "clock: $(1) $(2) missed a limit at:$$$$failed"; exit 1; fi
 	@cat $(BUILD)/$(1)/reports/clock_slow.rpt $(BUILD)/$(1)/reports/clock_fast.rpt $(BUILD)/$(1)/reports/clock_typ.rpt > $$@
 endef
+
+# One corner of the clock report
+.PHONY: clock-corner
+clock-corner:
+	$(call run_stage,$(CLOCK_LEVEL),$(CLOCK_STAGE).clock_$(CLOCK_CORNER),clock_report,STAGE=$(CLOCK_STAGE) CORNER=$(CLOCK_CORNER))
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call clock_rules,$(level),4_cts)))
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call clock_rules,$(level),6_final,$(BUILD)/$(level)/6_final.spef)))
 
