@@ -254,6 +254,17 @@ without macros.
      - Y: 531 router markers, sign-off DRC passes, 51 shorts, IR 3.94%; Z: 246 router markers
      - 
      - `R21 <R21_top_route_grid_stacks_and_edge_pins.rst>`_
+   * - R22
+     - top
+     - d019c85, M = 2
+     - under make: detailed route, ECO, final stage, GDS, clock report and sign-off run; the route without the ECO through the final stage and sign-off run outside make; the slice's sign-off run again; the IR drop at the slices
+     - -112.3 extracted after the route, -110.1 after the ECO
+     - -7.31 after the route, -9.12 after the ECO
+     - -78.4 slow, -65.5 fast after the route; +13.0 slow, -1.3 fast after the ECO
+     - 0 (global route, R21)
+     - 110 router markers after the route, 956 after the ECO, 97 shorts in LVS; IR 1.74% (own script)
+     - 
+     - `R22 <R22_top_route_and_eco_under_make.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -296,7 +307,13 @@ a build folder of its own, from R20's global route (scripts of a worktree of
 final stage, GDS, clock report and sign-off run ran from a worktree of
 c07feed, whose build folder held the slice's own sign-off run. The top ran
 under make on 4a8c972 from its floorplan to global route with eight threads
-in the working tree, and its detailed route was started there.
+in the working tree, and its detailed route was started there. R22 ran
+the top's detailed route under make (commit bdec31a) and its ECO stage
+(7a53eac) with twelve threads in the working tree, and the slice's sign-off
+run with three; the final stage, GDS, clock report and sign-off run of the
+route without the ECO ran outside make with three threads, from a worktree
+of 2f6ab6f whose build folder held a copy of the routed database and the
+slice's sign-off run.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes; it
 is a generated file. Its slice rows come from R18's final slice, and its

@@ -69,3 +69,9 @@ on the ECO's database) as ``geyser_vfu.final.png`` and scaled the same way.
 In run R21 ``geyser_vfu_final.png`` was replaced by the final layout of its
 trial Y (R20's global route with the grid's stacks narrowed, routed and taken
 through the final script outside make, without the ECO), scaled the same way.
+In run R22 ``geyser_vfu_global_route.png`` was replaced by the congestion map
+that the top's global route stage saved under make with the plan of commit
+4a8c972 (narrow grid stacks, routing blocks beside the slices' edges; no
+overflow), and ``geyser_vfu_final.png`` by the top's final layout that make
+built from its route and ECO (the final stage's ``geyser_vfu.final.png``),
+both scaled as above.

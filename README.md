@@ -10,37 +10,23 @@ file. It is built in ASAP7 at 1.0 GHz as two levels: the lane-quad slice
 ![geyser_vfu after placement](runs/pictures/geyser_vfu_place.png)
 
 The design is **not signed off**. The slice is routed to GDS without a
-router, DRC or LVS error, with a post-route ECO, and has been through
-`signoff run`, which passes hold but still finds 78.5 ps of setup missing
-after extraction, slew misses and a wide clock tree (R18). The top is
-placed on the final slice's views, has a clock tree whose core-clock flops
-spread over 82.7 ps at the tree stage and which clocks the slices ahead of
-them by the slices' own insertion delay, and routes globally without
-overflow (R18). With resistance-aware layer assignment its global route
-is 77.7 ps short after repair (R19, against 129.2 ps in R18). It was
-routed in detail, with 590 router violations left after twenty iterations,
-and its final stage and GDS were made outside make without the ECO:
-extracted, setup is -170.6 ps and hold -91.4 ps, since the slices' clock
-pins lead the top's flops by 548 to 612 ps after routing. `signoff run` on
-that layout passes gate-level simulation, equivalence, crossings, power, IR
-drop, antennas and corners, and leaves slack, clocks, slew, routing, DRC
-(V6 spacing in the grid) and 88 shorts open (R19). The ECO stage under
-make repaired hold on that route (+6.3 ps slow, -9.5 ps fast, extracted) but
-not the worst setup path (-170.6 ps, into slice 0), and its reroute ended
-after 5.5 hours with 1,294 router violations, more than it started from
-(R20). With a cut pitch on the grid's
-M2 to M7 vias (their V6 cuts were 34 nm apart) and the slices' lead window
-lowered by the 56 ps that routing added, the top reads -38.0 ps at global
-route after repair, on the same placement (R20, outside make). With the
-grid's M2 to M7 stacks two cuts wide, which opens M3 under the M7 straps,
-that global route routed in detail to 531 violations, all but ten of them at
-the slices' east and west edge pins, and its final layout (without the ECO)
-passes DRC in `signoff run` but fails static IR drop (3.94%, the first run
-that counts the slices' power) and leaves slack (-152.4 ps setup, -83.1 ps
-hold), clocks, slew, routing, 51 shorts and the level check open (R21,
-outside make).
+router, DRC or LVS error, with a post-route ECO; its `signoff run` ends
+OPEN on 78.5 ps of setup after extraction, slew misses and a wide clock
+tree (R18, run again in R22). The top now runs under make from its
+floorplan to GDS on the slice's views (R21, R22): placement at -65.4 ps,
+global route at -50.1 ps with no overflow, detailed route to 110 router
+violations after twenty iterations, and a post-route ECO that repaired hold
+(+13.0 ps at SS, -1.3 ps at FF, from -78.4 and -65.5 ps) but not setup
+(-110.1 ps), and left 956 router violations. Its `signoff run` on that
+layout leaves slack, clocks, slew, routing, LVS shorts and the level check
+open (R22). Its static IR drop fails in `signoff run` (3.94%) only because
+the command loads each hardened slice's power at the middle of its pin
+shapes: with the slices' current where the top's vias land, its own script
+reads 1.79%, and the project's IR sum passes at 2.29% (a `tool:` row in
+`signoff/pending`, R22). The record of each run is in [runs/](runs/README.rst).
 
 ![vfu_slice final layout, run R18](runs/pictures/vfu_slice_final.png)
+![geyser_vfu final layout under make, run R22](runs/pictures/geyser_vfu_final.png)
 
 ## Targets and results
 
@@ -54,7 +40,10 @@ route), its global-route figures from R19 on commit `7403f6d`, and those
 with the grid's cut pitch and the new lead window from R20 on commit
 `71c8754` (outside make), and the top's final and sign-off figures from
 R21's trial Y (commit `c07feed`'s grid on R20's global route, outside
-make), with its global route under make from R21 on commit `4a8c972`; the
+make), with its global route under make from R21 on commit `4a8c972`, and
+its detailed route, ECO, final stage and sign-off run under make from R22
+(route on `bdec31a`, ECO on `7a53eac`, final stage on `041caa7`); the IR
+figures of R22 come from the project's script of commit `06dab8d`; the
 function figures
 come from R13, on commit `d019c85`, and the bench's new staging-buffer test
 (`9cc85be`). The channel width comes from R4 on `9bfdeac`, whose top
@@ -62,7 +51,7 @@ floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) (R19); -38.0 ps at global route after repair with the slices' lead window lowered (TNS -0.74 ns; hold -13.1 ps, -38.7 ps at FF) (R20); -152.4 ps extracted without the ECO (`signoff run`, 391 of 23,757 endpoints; hold -83.1 ps at SS, -76.6 ps at FF) (R21, trial Y); under make with the plan of `4a8c972`, -50.1 ps at global route after repair (hold -4.5 ps, -9.2 ps at FF) (R21) | R15, R18, R19, R20, R21 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) (R19); -38.0 ps at global route after repair with the slices' lead window lowered (TNS -0.74 ns; hold -13.1 ps, -38.7 ps at FF) (R20); -152.4 ps extracted without the ECO (`signoff run`, 391 of 23,757 endpoints; hold -83.1 ps at SS, -76.6 ps at FF) (R21, trial Y); under make with the plan of `4a8c972`, -50.1 ps at global route after repair (hold -4.5 ps, -9.2 ps at FF) (R21); under make, -112.3 ps extracted after detailed route (hold -78.4 ps, -65.5 ps at FF), -110.1 ps after the ECO (`signoff run`, 190 of 23,757 endpoints; hold +13.0 ps at SS, -1.3 ps at FF on one endpoint) (R22) | R15, R18, R19, R20, R21, R22 |
 | return latency, last beat to first writeback | 11 cycles at most | 9 cycles (`FIGURE return_latency`) | bench `test=workload`, R13 |
 | coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 (`FIGURE vec4_cycles`); 8 at M = 4 | bench `test=workload`, R13 |
 | merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
@@ -71,7 +60,7 @@ floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 | slice utilization | 48% at RTL freeze | 49.2% placed | R15 |
 | channels between slices | 12 um at most | 11.88 um | R4 |
 | SLVT share | 28% of instances at most | slice 0.6% placed (R15), 2,020 of 87,621 final (2.3%, fill included, R18); top 3.8% placed (R18), 4.5% at global route (R19) | R15, R18, R19 |
-| static IR drop | 3% per rail | slice: no miss in `signoff run`; sum of both levels 2.92% on VDD, 2.83% on VSS with the top's wires estimated at the tree stage and default activity (`make ir-sum`) (R15); top's `signoff run` with the slices' power: 3.94% on VDD, 3.44% on VSS against its 2%, worst at the slices (R21, trial Y) | R15, R21 |
+| static IR drop | 3% per rail | slice: no miss in `signoff run`; sum of both levels 2.92% on VDD, 2.83% on VSS with the top's wires estimated at the tree stage and default activity (`make ir-sum`) (R15); top's `signoff run` with the slices' power: 3.94% on VDD, 3.44% on VSS against its 2%, worst at the slices (R21, trial Y), the slices' power taken at one column (R22); sign-off's own script with the slices' current at the top's via landings 1.79% and 1.66%; `make ir-sum` with the sign-off runs' power: top 1.74%, slice in place 0.55%, sum 2.29% on VDD, 2.11% on VSS (R22, the route without the ECO) | R15, R21, R22 |
 | pre-route RC against extraction | 90% of nets within 10% | slice 47.6% with the fitted RC, 33.5% with the platform's | R15 |
 | global route to extracted WNS | within 30 ps, no endpoint that met failing | slice 29.5 ps apart, 12 endpoints that met 15 ps fail | R15 |
 
@@ -124,48 +113,21 @@ Open (each stands in `signoff/pending`):
   stage's trim brought the slice's spread to 74.4 ps at its tree stage, but
   its global route to -73.5 ps after setup repair (R15: -63.9 ps), so the
   slice's plan does not ask for it (R18).
-- The top at global route, after repair, is -77.7 ps on setup (TNS -0.57
-  ns) and -5.0 ps on hold, with resistance-aware layer assignment (R19;
-  R18: -129.2 ps and -24.9 ps). The worst path is one of the coalescer's
-  compares, whose capture clock the derates put 121 ps before its launch on
-  an insertion delay near 900 ps, then the L1 return's paths to the slices
-  and the l1rsp_tag inputs. Its detailed route converges slowly (590
-  violations after its 20 iterations); its ECO was not run, and the final
-  stage made outside make from the routed database reads -170.6 ps of setup
-  and -91.4 ps of hold, with the slices' clock pins 548 to 612 ps ahead of
-  the top's flops against the plan's 470 to 540 ps; flat timing agrees
-  (-203.3 ps into the slices, hold -111.6 ps out of them), and its sign-off
-  run leaves slack, clocks, 1,896 slew misses, routing, V6 spacing in the
-  grid and 88 shorts open (R19). `make signoff` has not been run end to
-  end, and the top's sign-off run is of a layout made outside make. Its placement came out at -65.4 ps, past the -50 ps
-  target, on the same RTL and scripts that placed it at -1.2 ps in R16.
-- The top's ECO under make, on R19's route, repaired hold (+6.3 ps slow,
-  -9.5 ps fast) but left setup at -170.6 ps, and its reroute ended with
-  1,294 router violations (R20); its final stage ran only outside make, and
-  no GDS or sign-off run was made of it. Of R19's 590
-  router markers, 323 lie inside the slices' outlines at their edge pins and
-  175 in the west ends of the channels between slices 1 and 4 (R20); the top
-  needs room for its vias at the slices' pins before its route, and then its
-  ECO, can converge. With the plan's V6 cut pitch and lead window (R20,
-  outside make) the top's route stopped with 771 violations, and its final
-  stage without an ECO read -152.3 ps of setup (R19: -170.6 ps) and -91.9 ps
-  of hold, the slices leading by 499.4 to 563.5 ps after routing (R19: 548.4
-  to 611.8 ps); R21's sign-off run read that grid (below).
-- R21 took R20's global route outside make. Narrowing the grid's M2 to M7
-  stacks to two cuts removed the router's violations in the channels' west
-  ends and the east strip (232 and 104 in R20, none and one now); 521 of
-  the 531 left lie at the slices' east and west edge pins, where global
-  route took the pins' nets up to M5 to M7 in routing cells that lie mostly
-  inside the slices. The plan now blocks M5 to M7 beside those edges (commit
-  `4a8c972`); with them, R20's netlist routed again globally and in detail
-  to 246 router violations (140 at the edges, none of them an M5 or M6
-  short, and 68 in the east strip). The plan also lowers the slices' lead
-  window by 25 ps, since they led by 495.1 to 559.1 ps after routing. The
-  final layout of the narrow-stack route, without
-  the ECO, passes DRC in `signoff run` (V6 spacing fixed) and the level's
-  figures are in `runs/signoff.csv`, but static IR drop fails at 3.94% with
-  the slices' power counted, which no earlier run did; the grid's path from
-  its M9 pins to the slices has not been analysed.
+- The top under make (R22): its detailed route left 110 router violations
+  after twenty iterations, 45 of them at the slices' west edge pins (M2 to
+  M4) and 38 under the east strip's middle strap pair (M3 with VDD and VSS).
+  The ECO repaired hold but not setup (-110.1 ps, into slice 0 from the L1
+  return's slot registers, and the coalescer's compare), its router stopped
+  twice on scan enable pins without access (DRT-1231) before a third attempt
+  ran, and it left 956 router violations; the final layout has 97 shorts in
+  LVS. Routing grew the slices' clock lead from 436 to 458 ps at the tree
+  stage to 468 to 532 ps; the top's flops spread over 143.5 ps with 988 ps
+  of insertion, clock pin slew reaches 129.5 ps against 60, and 1,612 pins
+  miss the 200 ps slew limit at SS. Flat timing reads -146.2 ps setup and
+  -10.6 ps hold at FF.
+- The top's IR drop in `signoff run` is a `tool:` row (above); the project's
+  sum stands in, and its worst is the east strip's west end, whose rails
+  reach a strap stack only to the east.
 - The same option took the slice's global route from -63.9 to -14.5 ps in
   a trial outside the flow, but the trial's ECO then lost 125 ps on hold
   cells that it judged on estimated wires (R19), so the slice's plan does
