@@ -186,6 +186,12 @@ It is the first final layout of the top that make built from its floorplan
 - ``make rc-check-top``: the fitted RC puts 39.1% of 17,620 routed nets
   within 10% of extracted capacitance (22.3% with the platform's), against
   90%; its bad case is rejected.
+- ``make grt-check-top``: -50.1 ps at global route against -111.9 ps
+  extracted, 61.8 ps apart (limit 30 ps; R19: 92.9 ps), and 183 endpoints
+  that met 15 ps at global route fail extracted; both bad cases rejected.
+- ``make ir-sum`` on this layout, with this run's power: passes at 2.31% on
+  VDD and 2.11% on VSS (top 1.76% and 1.60%, slice in place 0.55% and
+  0.51%), both bad cases rejected (below).
 
 ``make top-signoff THREADS=11`` (with the uncommitted rows of
 ``signoff/pending`` that this record's commit carries):
@@ -283,3 +289,35 @@ which the command does not let a configuration change; ``geyser_vfu:ir``
 is now a ``tool:`` row, and ``make ir-sum`` stands in for it. The abstract
 could give the slices' supply pins as the via landings alone, so that
 sign-off's loading falls where the current enters; that was not done.
+
+Not done in this run
+--------------------
+
+- ``make signoff`` was not run end to end; its steps ran one by one on this
+  build: the slice's and the top's sign-off runs, the top's final stage and
+  clock report, ``final-check``, ``scan-sim-slice``, ``scan-sim-broken``,
+  ``scan-sim-top``, ``flat-timing``, ``ir-sum``, ``rc-check-top`` and
+  ``grt-check-top``. ``flat-timing-bad``, ``rc-check-slice``,
+  ``grt-check-slice`` and the slice's final clock report (its layout is
+  R18's) were not run again.
+- The ECO's loss of routing quality (110 to 956 router violations) was not
+  worked on; nor the DRT-1231 stops, which cost two attempts.
+- The markers at the slices' west edges and under the east strip's middle
+  strap pair were sorted but not fixed.
+- The slice is unchanged (R18); its setup, clock and slew misses stand.
+- Why PSM reads about three times the drop in a session that has read the
+  timing data was not found.
+
+The next work, from what this run showed:
+
+- An ECO that keeps the route: fewer touched nets (a Vt swap keeps its
+  footprint and pins, and 447 of R20's 1,607 resized cells were swaps),
+  and the stops on scan enable pins without access.
+- The east strip: a strap pair at its west end, where the top's grid
+  drops most and whose rows reach a stack only to the east, and room for
+  M3 under the middle pair, which holds 38 of the route's 110 markers.
+- The slices' west edge pins (45 of the 110 markers, M2 to M4).
+- Hold from the slices, whose lead routing moved from 436-458 ps to
+  468-532 ps, and setup into slice 0 from the L1 return.
+- A slew margin for the global route stage's repair (1,612 pins over 200
+  ps at SS).
