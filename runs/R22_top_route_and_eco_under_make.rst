@@ -196,26 +196,41 @@ It is the first final layout of the top that make built from its floorplan
 ``make top-signoff THREADS=11`` (with the uncommitted rows of
 ``signoff/pending`` that this record's commit carries):
 
-The run had not ended when this part of the record was written (its DRC
-check was still running); the checks it had reported:
+It took 3,322 s to its DRC check:
 
 .. code-block:: text
 
-   PASS  lock, design, size, placement, structure, crossings, equiv, grid, bench, parasitics,
-         corners, coverage, macros, power, exceptions, constrained, sdc
-   OPEN  slack        setup -110.1 ps on 190 of 23,757 endpoints (9.12 ns); hold -1.3 ps at FF on 1
-   OPEN  electrical   slew over 200 ps on 1,612 pins at SS, worst 379 ps at _60582_/A
-   OPEN  lvs          97 shorts
-   OPEN  ir           3.94% on VDD, 3.45% on VSS at u_slice_3 (165.816, 371.9), as above
-   OPEN  routing      4 of 33 items passed: 384 rule markers in the items it printed, most
-                      M2 to M4 end-of-line keep-outs at the slices' west edges
+   SIGNOFF FAIL geyser_vfu (not signed off): 21 passed; failed: drc; open: routing, ir, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+- Slack: setup -110.1 ps on 190 of 23,757 endpoints (9.12 ns), worst from
+  ``u_l1_return.in_select[22]`` into slice 0's ``beat_valid``; hold passes
+  at SS and TT and misses by 1.3 ps at FF on one endpoint (slice 0's
+  ``addr_line[99]`` into the coalescer).
+- Electrical: slew over 200 ps on 1,612 pins at SS (216 at TT, 175 at FF),
+  worst 379 ps.
+- Clocks: port skew 73.8 ps at SS (64 of 2,874 port registers over 50 ps),
+  clock pin slew 122.1 ps at TT (32 pins over 60 ps).
+- LVS: 97 shorts. Routing: 29 of 33 items fail, 964 markers and 330
+  shorts, no open net; most lie at the slices' west edges (x = 19 to 20 um)
+  and at the strap pair where the channels meet the west strip (x = 26 to
+  28 um), where R21's narrow stacks had cleared the route.
+- DRC fails, a new row in ``signoff/pending``: ten rules broken in the 456
+  windows that the deck ran (M4 spacing at 52 places and 8 bends, M5 and
+  M6 spacing, V4 to V6 spacing, one M7 bend), at the same places.
+- IR: 3.94% and 3.45%, the ``tool:`` row below. Levels: the slice's run
+  is OPEN.
+
+The run wrote the top's figures to ``runs/signoff.csv`` in place of trial
+Y's.
 
 The sign-off run of the same route without the ECO (the worktree above,
-three threads) reads setup -112.3 ps on 235 endpoints and hold -78.4 ps at
-SS and -65.5 ps at FF, 15 shorts in LVS, and the same IR drop; its routing
-check fails 18 of 22 items (rule markers at the slices' west edges and
-under the east strip's strap pair). So the ECO trades 82 more shorts and
-846 more router markers for hold.
+three threads, 9,842 s) ended FAIL on DRC alone (three rules: M4 spacing at
+six places, at x = 19 um and 319 um, and two M7 bends), with setup -112.3
+ps on 235 endpoints, hold -78.4 ps at SS and -65.5 ps at FF, 15 shorts in
+LVS, the same IR drop, and its routing check failing 18 of 22 items at the
+slices' west edges and under the east strip's middle strap pair. So the
+ECO trades 82 more shorts, 846 more router markers and seven more broken
+DRC rules for hold.
 
 Where the top's IR drop comes from
 ----------------------------------

@@ -316,6 +316,6 @@ of 2f6ab6f whose build folder held a copy of the routed database and the
 slice's sign-off run.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes; it
-is a generated file. Its slice rows come from R18's final slice, and its
-top rows from the final layout of R21's trial Y, made outside make without
-the ECO.
+is a generated file. Its slice rows come from R18's final slice (the
+slice's sign-off run of R22 wrote the same figures), and its top rows from
+the top's final layout that make built in R22, with its ECO.

@@ -18,8 +18,9 @@ global route at -50.1 ps with no overflow, detailed route to 110 router
 violations after twenty iterations, and a post-route ECO that repaired hold
 (+13.0 ps at SS, -1.3 ps at FF, from -78.4 and -65.5 ps) but not setup
 (-110.1 ps), and left 956 router violations. Its `signoff run` on that
-layout leaves slack, clocks, slew, routing, LVS shorts and the level check
-open (R22). Its static IR drop fails in `signoff run` (3.94%) only because
+layout fails DRC (ten rules, at the slices' west edges and the strap pair
+where the channels meet the west strip) and leaves slack, clocks, slew,
+routing, 97 LVS shorts and the level check open (R22). Its static IR drop fails in `signoff run` (3.94%) only because
 the command loads each hardened slice's power at the middle of its pin
 shapes: with the slices' current where the top's vias land, its own script
 reads 1.79%, and the project's IR sum passes at 2.29% (a `tool:` row in
