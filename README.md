@@ -20,11 +20,13 @@ violations after twenty iterations, and a post-route ECO that repaired hold
 (-110.1 ps), and left 956 router violations. Its `signoff run` on that
 layout fails DRC (ten rules, at the slices' west edges and the strap pair
 where the channels meet the west strip) and leaves slack, clocks, slew,
-routing, 97 LVS shorts and the level check open (R22). Its static IR drop fails in `signoff run` (3.94%) only because
-the command loads each hardened slice's power at the middle of its pin
-shapes: with the slices' current where the top's vias land, its own script
-reads 1.79%, and the project's IR sum passes at 2.29% (a `tool:` row in
-`signoff/pending`, R22). The record of each run is in [runs/](runs/README.rst).
+routing, 97 LVS shorts and the level check open (R22). Its static IR drop
+fails in `signoff run` (3.94%) because the command loads each hardened
+slice's power at the middle of its pin shapes; sign-off's own drop script,
+run again with the slices' current where the top's vias land, reads 1.79%
+(on the route without the ECO), and the project's IR sum passes at 2.31% on
+the final layout (a `tool:` row in `signoff/pending`, R22). The record of
+each run is in [runs/](runs/README.rst).
 
 ![vfu_slice final layout, run R18](runs/pictures/vfu_slice_final.png)
 ![geyser_vfu final layout under make, run R22](runs/pictures/geyser_vfu_final.png)
@@ -61,7 +63,7 @@ floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 | slice utilization | 48% at RTL freeze | 49.2% placed | R15 |
 | channels between slices | 12 um at most | 11.88 um | R4 |
 | SLVT share | 28% of instances at most | slice 0.6% placed (R15), 2,020 of 87,621 final (2.3%, fill included, R18); top 3.8% placed (R18), 4.5% at global route (R19) | R15, R18, R19 |
-| static IR drop | 3% per rail | slice: no miss in `signoff run`; sum of both levels 2.92% on VDD, 2.83% on VSS with the top's wires estimated at the tree stage and default activity (`make ir-sum`) (R15); top's `signoff run` with the slices' power: 3.94% on VDD, 3.44% on VSS against its 2%, worst at the slices (R21, trial Y), the slices' power taken at one column (R22); sign-off's own script with the slices' current at the top's via landings 1.79% and 1.66%; `make ir-sum` with the sign-off runs' power: top 1.74%, slice in place 0.55%, sum 2.29% on VDD, 2.11% on VSS (R22, the route without the ECO) | R15, R21, R22 |
+| static IR drop | 3% per rail | slice: no miss in `signoff run`; sum of both levels 2.92% on VDD, 2.83% on VSS with the top's wires estimated at the tree stage and default activity (`make ir-sum`) (R15); top's `signoff run` with the slices' power: 3.94% on VDD, 3.44% on VSS against its 2%, worst at the slices (R21, trial Y), the slices' power taken at one column (R22); sign-off's own script with the slices' current at the top's via landings 1.79% and 1.66%; `make ir-sum` with the sign-off runs' power: top 1.74%, slice in place 0.55%, sum 2.29% on VDD, 2.11% on VSS on the route without the ECO, and top 1.76%, sum 2.31% on VDD on the final layout made under make (R22) | R15, R21, R22 |
 | pre-route RC against extraction | 90% of nets within 10% | slice 47.6% with the fitted RC, 33.5% with the platform's | R15 |
 | global route to extracted WNS | within 30 ps, no endpoint that met failing | slice 29.5 ps apart, 12 endpoints that met 15 ps fail | R15 |
 
@@ -169,4 +171,8 @@ model checker Rumur (Debian package `rumur`, for `make model` only).
 to `build/`.
 
 Only SIGNOFF PASS from `signoff run` signs a level off. Until then, each
-miss stands in `signoff/pending` with its figure and cause.
+miss stands in `signoff/pending` with its figure and cause. One row there
+starts with `tool:`, where the command cannot serve the design: the top's
+static IR drop, which it computes with each hardened slice's power put at
+the middle of the slice's pin shapes; `make ir-sum`, which takes each
+slice's current where the top's vias land, stands in for it (R22).
