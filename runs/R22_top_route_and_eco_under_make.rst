@@ -10,8 +10,9 @@ same route through the final stage, GDS, the clock report and a sign-off
 run outside make without the ECO, side by side. It also ran the slice's
 sign-off run again, read where the top's IR drop comes from, and ran the
 top's scan-shift simulation for the first time. The slice is R18's
-throughout. Thread counts: the route and the ECO twelve, the slice's
-sign-off run and the work outside make three.
+throughout. Thread counts: the route, the ECO and the final stage twelve,
+the top's sign-off run eleven, the slice's sign-off run and the work outside
+make three, the project's own checks two or fewer.
 
 The slice's sign-off run again
 ------------------------------
@@ -24,8 +25,8 @@ about 70 minutes):
    SIGNOFF OPEN vfu_slice (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 R18's run had ended FAIL on its ``record`` row alone, which was removed in
-R21; the figures are R18's (setup -78.5 ps on 11 endpoints, clock pin slew
-91.0 ps at TT, the slew misses). The top's level check needs PASS from this
+R21; its figures are those of R18's run (setup -78.5 ps on 11 endpoints,
+clock pin slew 91.0 ps at TT, the slew misses). The top's level check needs PASS from this
 run, so it stays open with it.
 
 The top's detailed route under make
@@ -53,7 +54,7 @@ Sorted by where each marker's centre lies, as in R21:
    * - place
      - markers
      - of them with VDD or VSS
-   * - the slices' west edges (x = 19 to 21 um), with the channels' west ends
+   * - the slices' west edges and the channels' west ends (x = 18.5 to 28 um)
      - 51
      - 1
    * - the east strip
@@ -74,8 +75,8 @@ edge (20.016 um): M2 spacing, M3 shorts and M4 end-of-line keep-outs at
 the edge pins, none on M5. 38 of the east strip's lie at x = 318 to 319.4
 um, under the strip's middle strap pair (VSS at 318.008 um, VDD at 318.872
 um), 29 of them M3 spacing or shorts with VDD or VSS: the stacks from the
-rails to that pair are two cuts wide now, but the strip's M3 is the most
-used in the design (the congestion map, ``runs/pictures/geyser_vfu_global_route.png``).
+rails to that pair are two cuts wide now, and the strip is among the most
+congested places on the congestion map (``runs/pictures/geyser_vfu_global_route.png``).
 
 The same route through the final stage, without the ECO
 -------------------------------------------------------
@@ -123,8 +124,7 @@ after iteration 12) took 8,748 s. On the routed database, extracted:
    stage: 6516 nets touched, wires of 0 destroyed here, 6586 nets without wires
 
 The router stopped twice on a pin without access (DRT-1231), both scan
-enable pins of flops whose nets the ECO had not touched
-(``u_coalescer.base_carry[25]``, in iteration 0, and
+enable pins of flops (``u_coalescer.base_carry[25]``, in iteration 0, and
 ``u_l1_return.in_select[118]``, in iteration 2); the stage destroyed each
 net's wires and routed again in a new session, and the third attempt ran to
 its cap (the two stopped attempts cost about half an hour):
@@ -138,9 +138,9 @@ its cap (the two stopped attempts cost about half an hour):
    check: 5_eco.slow 1612 slew, 0 capacitance, 0 fanout violations
 
 The ECO repaired hold (-78.4 to +13.0 ps at SS, -65.5 to -1.3 ps at FF)
-but not setup (-112.3 to -110.1 ps, TNS -7.3 to -9.1 ns: the sizing's gain
-on estimated wires did not survive the reroute, and the hold cells took
-setup slack), and it left the route with 956 router violations against the
+but not setup (-112.3 to -110.1 ps, TNS -7.3 to -9.1 ns: the sizing's
+-91.2 ps in the edit session was not kept after the reroute, and the hold
+cells took setup slack, TNS -0.65 to -4.7 ns there), and it left the route with 956 router violations against the
 110 it started from, as R20's did (771 to 1,294): the router's iteration 0
 stood at 32,075, close to a full route's, and twelve iterations do not
 bring it back.
@@ -189,14 +189,13 @@ It is the first final layout of the top that make built from its floorplan
 - ``make grt-check-top``: -50.1 ps at global route against -111.9 ps
   extracted, 61.8 ps apart (limit 30 ps; R19: 92.9 ps), and 183 endpoints
   that met 15 ps at global route fail extracted; both bad cases rejected.
-- ``make ir-sum`` on this layout, with this run's power: passes at 2.31% on
+- ``make ir-sum`` on this layout, with its sign-off run's power: passes at 2.31% on
   VDD and 2.11% on VSS (top 1.76% and 1.60%, slice in place 0.55% and
   0.51%), both bad cases rejected (below).
 
-``make top-signoff THREADS=11`` (with the uncommitted rows of
-``signoff/pending`` that this record's commit carries):
-
-It took 3,322 s to its DRC check:
+``make top-signoff THREADS=11``, which read ``signoff/pending`` with the
+``tool:`` row for IR drop (below) but before the other rows were rewritten
+from it, took 3,322 s:
 
 .. code-block:: text
 
@@ -236,7 +235,7 @@ Where the top's IR drop comes from
 ----------------------------------
 
 R21's sign-off run of trial Y read 3.94% on VDD, worst at the slices, and
-the sign-off run of this route (below) reads the same: 27.6 mV on VDD and
+both sign-off runs of this run (above) read the same: 27.6 mV on VDD and
 24.1 mV on VSS at ``u_slice_3``. The voltage file (``ir/VDD.voltage.csv``)
 gives one node a slice, and all eight lie at x = 165.816 um, the middle of
 the slices' M6 pin shapes (1.08 to 290.52 um inside a slice that starts at
