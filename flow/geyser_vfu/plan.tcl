@@ -190,3 +190,9 @@ set plan(cut_pitch) {
   {M8 M9} {-cut_pitch {0.114 0.114}}
   {M6 M7} {-cut_pitch {0.078 0.078}}
 }
+
+# Let the post-route ECO keep the wires of a cell whose Vt it swaps, since ASAP7's flavours differ
+# in their implant layers alone. On R22's route the ECO's edits sent 6,516 nets back to the router,
+# whose reroute ended at 956 violations against the route's 110. The slice's plan does not ask for
+# it yet, so that its ECO stage stays as run.
+set plan(eco_swap_in_place) 1

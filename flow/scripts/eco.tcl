@@ -267,19 +267,6 @@ foreach {layers adjustment} $route(adjustment) {
 }
 global_route -start_incremental
 
-# Leave the slew and capacitance misses to the flow before routing. On R15, repair_design buffered
-# 208 nets for them (most of them high-fanout select nets and the beat's write fan-out), and with
-# those nets to reroute the router's first iteration stood at 7,862 violations at 60%, against
-# 1,702 at 50% without them.
-
-# Repair setup with the global route's margin, by sizing and Vt swap alone. Removing buffers took
-# out hold buffers, and hold repair then padded an input port path past its setup slack. Without
-# a repair_design before it, rebuffering crashed in the global router (signal 11 in
-# getPinGridPositions).
-repair_timing -setup -setup_margin $margin(route) -repair_tns 100 -sequence sizeup,vt_swap
-report_cell_kinds eco_setup
-report_timing_summary eco_setup
-
 # Undo an inserted buffer, putting its loads back on its input net
 proc remove_inserted {name} {
   set block [ord::get_db_block]
@@ -303,12 +290,108 @@ proc remove_inserted {name} {
   odb::dbNet_destroy $output
 }
 
+# Worst setup and hold slack, over the loaded corners, into a hardened block's inputs and out of its
+# outputs
+proc block_slacks {inst} {
+  set ins {}
+  set outs {}
+  foreach pin [get_pins -of_objects $inst] {
+    switch [get_property $pin direction] {
+      input {lappend ins $pin}
+      output {lappend outs $pin}
+    }
+  }
+  set slacks {}
+  foreach {kind key pins} [list max -to $ins min -to $ins max -through $outs min -through $outs] {
+    set worst 1e6
+    if {[llength $pins] > 0} {
+      foreach path [find_timing_paths -path_delay $kind $key $pins -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+    }
+    lappend slacks $worst
+  }
+  return $slacks
+}
+
+# The least of a block's four slacks, each less its margin
+proc block_score {slacks} {
+  global margin
+  lassign $slacks setup_in hold_in setup_out hold_out
+  return [expr {min($setup_in - $margin(route), $setup_out - $margin(route), $hold_in - $margin(hold),
+    $hold_out - $margin(hold))}]
+}
+
+# Delay each hardened block's clock pin, one buffer at a time beside the buffer that drives it, while
+# that raises the least of the block's four slacks. The tree stage sets each block's lead over the
+# top's flops on estimated wires, and routing moves the leads by different amounts: on R22's route,
+# slice 0 missed setup into its inputs by 112.3 ps at the slow corner and hold out of its outputs by
+# 65.5 ps at the fast one, with 114.8 and 50.0 ps to spare on the other two, and seven of the eight
+# slices erred the same way (their clocks too early). Hold repair then added 2,338 buffers, most of
+# them on the slices' output paths.
+set skew_cell [lindex $tech(cts_buffers) 0]
+set block_masters {}
+if {[info exists plan(early_clock_masters)]} {
+  set block_masters $plan(early_clock_masters)
+}
+set block_clock_steps 12
+set block_buffers 0
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] ni $block_masters} {
+    continue
+  }
+  set inst [$pin instance]
+  set slacks [block_slacks $inst]
+  set first $slacks
+  set count 0
+  while {$count < $block_clock_steps} {
+    set driver ""
+    foreach other [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock: no driver on the net of [get_full_name $pin]"
+    }
+    lassign [$driver getLocation] x y
+    set name [get_full_name [insert_buffer -buffer_cell $skew_cell -load_pins [get_full_name $pin] \
+      -location [list [microns $x] [microns $y]] -buffer_name eco_block_clock -net_name eco_block_clock_net]]
+    [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+    set next [block_slacks $inst]
+    if {[block_score $next] <= [block_score $slacks] + 0.5} {
+      remove_inserted $name
+      break
+    }
+    set slacks $next
+    incr count
+    incr block_buffers
+  }
+  puts [format "clock: %s %d buffers; setup in %.1f to %.1f, hold in %.1f to %.1f, setup out %.1f to %.1f,\
+    hold out %.1f to %.1f ps" [get_full_name $pin] $count {*}[join [lmap a $first b $slacks {list $a $b}]]]
+}
+puts "cells: $block_buffers clock buffers added before hardened blocks"
+report_timing_summary eco_blocks
+
+# Leave the slew and capacitance misses to the flow before routing. On R15, repair_design buffered
+# 208 nets for them (most of them high-fanout select nets and the beat's write fan-out), and with
+# those nets to reroute the router's first iteration stood at 7,862 violations at 60%, against
+# 1,702 at 50% without them.
+
+# Repair setup with the global route's margin, by sizing and Vt swap alone. Removing buffers took
+# out hold buffers, and hold repair then padded an input port path past its setup slack. Without
+# a repair_design before it, rebuffering crashed in the global router (signal 11 in
+# getPinGridPositions).
+repair_timing -setup -setup_margin $margin(route) -repair_tns 100 -sequence sizeup,vt_swap
+report_cell_kinds eco_setup
+report_timing_summary eco_setup
+
 # Delay the clock of capture flops that still miss setup, one buffer at a time, while the paths that
 # the flop launches keep the setup margin and its own input keeps the hold margin. The cone from
 # the writeback command register to lane 3's converter is launched from an ungated flop that the
 # tree clocks about 90 ps after the converter's gated flops, and the launch side cannot move
 # because the register's input port leaves it under 15 ps.
-set skew_cell [lindex $tech(cts_buffers) 0]
 set skew_cost 25
 set late_pins {}
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin(route)] {
@@ -439,8 +522,34 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Find the cells that were added, removed, resized or moved
+# The shapes of a master's outline, pins and routing and cut obstructions, to find masters that
+# differ in their transistors alone (ASAP7's Vt flavours differ only in their implant layers)
+proc master_shapes {name} {
+  set master [[ord::get_db] findMaster $name]
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
+    lappend shapes [$mterm getName]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list obstruction [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+
+# Find the cells that were added, removed, resized or moved. Where the plan allows, a cell whose
+# new master has the old one's outline, pins and obstructions on routing and cut layers (a Vt swap)
+# keeps its wires, since its pins are where they were.
+set swap_in_place [expr {[info exists plan(eco_swap_in_place)] && $plan(eco_swap_in_place)}]
 set touched [dict create]
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_insts $name]} {
@@ -449,6 +558,11 @@ foreach inst [$block getInsts] {
   }
   lassign [dict get $before_insts $name] master origin
   if {$master ne [[$inst getMaster] getName]} {
+    if {$swap_in_place && $origin eq [$inst getOrigin]
+        && [master_shapes $master] eq [master_shapes [[$inst getMaster] getName]]} {
+      incr swapped
+      continue
+    }
     dict set touched $name resized
   } elseif {$origin ne [$inst getOrigin]} {
     dict set touched $name moved
@@ -465,7 +579,7 @@ dict for {name kind} $touched {
   dict incr kinds $kind
 }
 puts "cells: eco [dict get $kinds added] added, [dict get $kinds resized] resized,\
-  [dict get $kinds moved] moved, $removed removed"
+  [dict get $kinds moved] moved, $removed removed, $swapped swapped in place"
 
 # Find the nets whose pins changed or moved, and destroy the wires that the resizer left on them
 set eco_nets {}
