@@ -191,6 +191,13 @@ set plan(cut_pitch) {
   {M6 M7} {-cut_pitch {0.078 0.078}}
 }
 
+# Let the post-route ECO delay each slice's clock pin while that raises the least of the slice's
+# setup and hold slacks into and out of it (see the ECO script). Routing moves the slices' leads by
+# different amounts, so that the tree stage cannot set them for the final layout. The slice's plan
+# names no block: its SRAMs' clocks are set by its tree stage, and delaying two of them in its ECO
+# took its setup from -78.5 to -303.4 ps after the reroute.
+set plan(eco_block_clock_masters) {vfu_slice}
+
 # Let the post-route ECO keep the wires of a cell whose Vt it swaps, since ASAP7's flavours differ
 # in their implant layers alone. On R22's route the ECO's edits sent 6,516 nets back to the router,
 # whose reroute ended at 956 violations against the route's 110. The slice's plan does not ask for

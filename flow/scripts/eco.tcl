@@ -322,8 +322,8 @@ proc block_score {slacks} {
     $hold_out - $margin(hold))}]
 }
 
-# Delay each hardened block's clock pin, one buffer at a time beside the buffer that drives it, while
-# that raises the least of the block's four slacks. The tree stage sets each block's lead over the
+# Delay the clock pin of each hardened block that the plan names, one buffer at a time beside the
+# buffer that drives it, while that raises the least of the block's four slacks. The tree stage sets each block's lead over the
 # top's flops on estimated wires, and routing moves the leads by different amounts: on R22's route,
 # slice 0 missed setup into its inputs by 112.3 ps at the slow corner and hold out of its outputs by
 # 65.5 ps at the fast one, with 114.8 and 50.0 ps to spare on the other two, and seven of the eight
@@ -331,8 +331,8 @@ proc block_score {slacks} {
 # them on the slices' output paths.
 set skew_cell [lindex $tech(cts_buffers) 0]
 set block_masters {}
-if {[info exists plan(early_clock_masters)]} {
-  set block_masters $plan(early_clock_masters)
+if {[info exists plan(eco_block_clock_masters)]} {
+  set block_masters $plan(eco_block_clock_masters)
 }
 set block_clock_steps 12
 set block_buffers 0
