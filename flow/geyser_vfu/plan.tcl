@@ -194,8 +194,10 @@ set plan(cut_pitch) {
 # Let the post-route ECO delay each slice's clock pin while that raises the least of the slice's
 # setup and hold slacks into and out of it (see the ECO script). Routing moves the slices' leads by
 # different amounts, so that the tree stage cannot set them for the final layout. The slice's plan
-# names no block: its SRAMs' clocks are set by its tree stage, and delaying two of them in its ECO
-# took its setup from -78.5 to -303.4 ps after the reroute.
+# names no block: its SRAMs' clocks are set by its tree stage. An ECO of the slice that delayed the
+# descriptor cache's SRAM clock by two buffers ended at -303.4 ps of setup after its reroute
+# (R17's ECO of the same route, without them: -78.5 ps), in a run whose router cap and thread count also differed, so that the
+# share of the buffers in that loss is not known (run R23).
 set plan(eco_block_clock_masters) {vfu_slice}
 
 # Let the post-route ECO keep the wires of a cell whose Vt it swaps, since ASAP7's flavours differ

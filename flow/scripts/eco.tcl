@@ -327,8 +327,8 @@ proc block_score {slacks} {
 # top's flops on estimated wires, and routing moves the leads by different amounts: on R22's route,
 # slice 0 missed setup into its inputs by 112.3 ps at the slow corner and hold out of its outputs by
 # 65.5 ps at the fast one, with 114.8 and 50.0 ps to spare on the other two, and seven of the eight
-# slices erred the same way (their clocks too early). Hold repair then added 2,338 buffers, most of
-# them on the slices' output paths.
+# slices erred the same way (their clocks too early). Hold repair then added 2,338 buffers, and 669
+# of the 679 hold misses at the slow corner were on paths out of the slices.
 set skew_cell [lindex $tech(cts_buffers) 0]
 set block_masters {}
 if {[info exists plan(eco_block_clock_masters)]} {
@@ -621,6 +621,66 @@ if {$unwired == 0} {
 # here, with the router's pin access run once before a detailed_route -no_pin_access, stalled at
 # 1,703 violations from the second iteration to the eighth.
 global_route -end_incremental -allow_congestion -congestion_report_file [report_file eco.congestion.rpt]
+
+# Measure the global route of each rerouted net against its pins' half perimeter. After R22's route
+# the ECO's reroute brought nets back three to six times longer than their pins' spread (run R23),
+# which the edits, judged on estimated wires, did not foresee. List the nets whose guides run over
+# twice their pins' half perimeter and 20 um, the longest first, with where their pins lie.
+set dbu [$block getDbUnitsPerMicron]
+set detours {}
+set measured 0
+set unguided 0
+foreach name $eco_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} {
+    incr unguided
+    continue
+  }
+  set length 0
+  foreach guide $guides {
+    set box [$guide getBox]
+    set length [expr {$length + [$box maxDXDY] - [$box minDXDY]}]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {$ok} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] ok x y
+    if {$ok} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  incr measured
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set spread [expr {($x1 - $x0) + ($y1 - $y0)}]
+  if {$length > 2 * $spread && $length > 20 * $dbu} {
+    lappend detours [list $name [expr {double($length) / $dbu}] [expr {double($spread) / $dbu}] \
+      [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+  }
+}
+set detours [lsort -real -decreasing -index 1 $detours]
+puts "route: $measured rerouted nets measured, [llength $detours] with guides over twice their pins'\
+  half perimeter and 20 um, $unguided without guides"
+foreach detour [lrange $detours 0 19] {
+  puts [format "route: detour %s guides %.1f um, pins' half perimeter %.1f um, pins' centre (%.1f, %.1f)" {*}$detour]
+}
 
 write_db $edited
 puts "stage: wrote $edited"
