@@ -265,6 +265,17 @@ without macros.
      - 110 router markers after the route, 956 after the ECO, 97 shorts in LVS; IR 1.74% (own script)
      - 
      - `R22 <R22_top_route_and_eco_under_make.rst>`_
+   * - R23
+     - top (slice checks)
+     - d019c85, M = 2
+     - under make: the ECO again on R22's route, with each slice's clock trimmed, and the final stage; the slice's checks on R18's slice; the top's IR drop in ``signoff run`` again; its sign-off run did not finish
+     - -94.9 in the ECO's edit session, -411.7 extracted after its reroute
+     - -39.0 after the reroute, -42.3 final
+     - +13.4 slow, +0.1 fast after the reroute; -6.5 fast final
+     - 
+     - 187 router markers after the ECO's reroute
+     - 
+     - `R23 <R23_top_eco_slice_clock_trim.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -313,7 +324,10 @@ the top's detailed route under make (commit bdec31a) and its ECO stage
 run with three; the final stage, GDS, clock report and sign-off run of the
 route without the ECO ran outside make with three threads, from a worktree
 of 2f6ab6f whose build folder held a copy of the routed database and the
-slice's sign-off run.
+slice's sign-off run. R23 ran the top's ECO stage under make on 8b34121 (R22's routed
+database) with eight threads and its final stage with twelve, in the
+working tree; the slice's checks ran on R18's final slice, restored from a
+copy after the slice's ECO had run again by mistake.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes; it
 is a generated file. Its slice rows come from R18's final slice (the

@@ -25,8 +25,13 @@ fails in `signoff run` (3.94%) because the command loads each hardened
 slice's power at the middle of its pin shapes; sign-off's own drop script,
 run again with the slices' current where the top's vias land, reads 1.79%
 (on the route without the ECO), and the project's IR sum passes at 2.31% on
-the final layout (a `tool:` row in `signoff/pending`, R22). The record of
-each run is in [runs/](runs/README.rst).
+the final layout (a `tool:` row in `signoff/pending`, R22). R23 ran the top's ECO again on
+R22's route with each slice's clock pin trimmed by buffers: hold is met at
+SS (+13.4 ps, -6.5 ps at FF in the final stage) and the reroute left 187
+router violations (R22: 956), but setup fell to -411.7 ps, since nets
+that the ECO sent back to the router came back three to six times longer;
+its sign-off run did not finish, as the machine that held the build was
+replaced (R23). The record of each run is in [runs/](runs/README.rst).
 
 ![vfu_slice final layout, run R18](runs/pictures/vfu_slice_final.png)
 ![geyser_vfu final layout under make, run R22](runs/pictures/geyser_vfu_final.png)
@@ -45,7 +50,9 @@ with the grid's cut pitch and the new lead window from R20 on commit
 R21's trial Y (commit `c07feed`'s grid on R20's global route, outside
 make), with its global route under make from R21 on commit `4a8c972`, and
 its detailed route, ECO, final stage and sign-off run under make from R22
-(route on `bdec31a`, ECO on `7a53eac`, final stage on `041caa7`); the IR
+(route on `bdec31a`, ECO on `7a53eac`, final stage on `041caa7`), and
+its ECO with each slice's clock trimmed, and final stage, from R23 on
+commit `8b34121`; the IR
 figures of R22 come from the project's script of commit `06dab8d`; the
 function figures
 come from R13, on commit `d019c85`, and the bench's new staging-buffer test
@@ -54,7 +61,7 @@ floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) (R19); -38.0 ps at global route after repair with the slices' lead window lowered (TNS -0.74 ns; hold -13.1 ps, -38.7 ps at FF) (R20); -152.4 ps extracted without the ECO (`signoff run`, 391 of 23,757 endpoints; hold -83.1 ps at SS, -76.6 ps at FF) (R21, trial Y); under make with the plan of `4a8c972`, -50.1 ps at global route after repair (hold -4.5 ps, -9.2 ps at FF) (R21); under make, -112.3 ps extracted after detailed route (hold -78.4 ps, -65.5 ps at FF), -110.1 ps after the ECO (`signoff run`, 190 of 23,757 endpoints; hold +13.0 ps at SS, -1.3 ps at FF on one endpoint) (R22) | R15, R18, R19, R20, R21, R22 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) (R19); -38.0 ps at global route after repair with the slices' lead window lowered (TNS -0.74 ns; hold -13.1 ps, -38.7 ps at FF) (R20); -152.4 ps extracted without the ECO (`signoff run`, 391 of 23,757 endpoints; hold -83.1 ps at SS, -76.6 ps at FF) (R21, trial Y); under make with the plan of `4a8c972`, -50.1 ps at global route after repair (hold -4.5 ps, -9.2 ps at FF) (R21); under make, -112.3 ps extracted after detailed route (hold -78.4 ps, -65.5 ps at FF), -110.1 ps after the ECO (`signoff run`, 190 of 23,757 endpoints; hold +13.0 ps at SS, -1.3 ps at FF on one endpoint) (R22); the ECO with each slice's clock trimmed: -94.9 ps in its edit session, -411.7 ps extracted after its reroute (hold +13.4 ps at SS, -6.5 ps at FF in the final stage; no sign-off run) (R23) | R15, R18, R19, R20, R21, R22, R23 |
 | return latency, last beat to first writeback | 11 cycles at most | 9 cycles (`FIGURE return_latency`) | bench `test=workload`, R13 |
 | coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 (`FIGURE vec4_cycles`); 8 at M = 4 | bench `test=workload`, R13 |
 | merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
@@ -65,7 +72,7 @@ floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 | SLVT share | 28% of instances at most | slice 0.6% placed (R15), 2,020 of 87,621 final (2.3%, fill included, R18); top 3.8% placed (R18), 4.5% at global route (R19) | R15, R18, R19 |
 | static IR drop | 3% per rail | slice: no miss in `signoff run`; sum of both levels 2.92% on VDD, 2.83% on VSS with the top's wires estimated at the tree stage and default activity (`make ir-sum`) (R15); top's `signoff run` with the slices' power: 3.94% on VDD, 3.44% on VSS against its 2%, worst at the slices (R21, trial Y), the slices' power taken at one column (R22); sign-off's own script with the slices' current at the top's via landings 1.79% and 1.66%; `make ir-sum` with the sign-off runs' power: top 1.74%, slice in place 0.55%, sum 2.29% on VDD, 2.11% on VSS on the route without the ECO, and top 1.76%, sum 2.31% on VDD on the final layout made under make (R22) | R15, R21, R22 |
 | pre-route RC against extraction | 90% of nets within 10% | slice 47.6% with the fitted RC, 33.5% with the platform's | R15 |
-| global route to extracted WNS | within 30 ps, no endpoint that met failing | slice 29.5 ps apart, 12 endpoints that met 15 ps fail | R15 |
+| global route to extracted WNS | within 30 ps, no endpoint that met failing | slice 29.5 ps apart before its ECO, 12 endpoints that met 15 ps fail (R15); 14.5 ps apart on its final layout with the ECO, one endpoint (R23); top 61.8 ps apart, 183 endpoints (R22) | R15, R22, R23 |
 
 ## Status
 
@@ -128,6 +135,12 @@ Open (each stands in `signoff/pending`):
   of insertion, clock pin slew reaches 129.5 ps against 60, and 1,612 pins
   miss the 200 ps slew limit at SS. Flat timing reads -146.2 ps setup and
   -10.6 ps hold at FF.
+- The top's ECO with each slice's clock trimmed (R23): its edits met hold
+  and sent 3,035 nets to the router (R22: 6,516), which left 187
+  violations, but the rerouted nets came back three to six times longer,
+  and setup fell from -94.9 ps in the edit session to -411.7 ps extracted.
+  The ECO now lists the longest detours of its global route; it does not
+  yet keep them short or judge its edits on routed wires.
 - The top's IR drop in `signoff run` is a `tool:` row (above); the project's
   sum stands in, and its worst is the east strip's west end, whose rails
   reach a strap stack only to the east.
