@@ -225,11 +225,25 @@ if {$step ne "edit"} {
 }
 
 # Load both corners with the extracted parasitics, and read the SDC again after them. Estimate
-# every net from placement first, so that the nets the repairs change are estimated again rather
-# than timed by wire load models (EST-0027).
+# every net first, so that the nets the repairs change are estimated again rather than timed by
+# wire load models (EST-0027): from placement, or, where the plan asks for it, from the global
+# router's routes of the stored guides, which the router then updates for each net that an edit
+# changes, so that the edits are judged on the routes that the reroute starts from. On R22's route,
+# R23's edits read -94.9 ps of setup on placement estimates and -411.7 ps extracted after the
+# reroute, whose nets came back three to six times longer than their pins' spread.
 load_stage 5_route {slow fast}
 set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
-estimate_parasitics -placement
+set route_parasitics [expr {[info exists plan(eco_route_parasitics)] && $plan(eco_route_parasitics)}]
+if {$route_parasitics} {
+  foreach {layers adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  puts "stage: touched nets are estimated on their global routes"
+} else {
+  estimate_parasitics -placement
+}
 read_parasitics $before_spef
 read_constraints
 set_propagated_clock [all_clocks]
@@ -262,10 +276,12 @@ foreach net [$block getNets] {
 # Track the nets that the edits touch in the global router, with the flow's layer adjustments.
 # Without it, the router's callbacks crash on the first resized cell (signal 11 in addDirtyNet). The
 # resizer then destroys the wires of every net that it changes.
-foreach {layers adjustment} $route(adjustment) {
-  set_global_routing_layer_adjustment $layers $adjustment
+if {!$route_parasitics} {
+  foreach {layers adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  global_route -start_incremental
 }
-global_route -start_incremental
 
 # Undo an inserted buffer, putting its loads back on its input net
 proc remove_inserted {name} {
