@@ -276,6 +276,17 @@ without macros.
      - 187 router markers after the ECO's reroute
      - 
      - `R23 <R23_top_eco_slice_clock_trim.rst>`_
+   * - R24
+     - both
+     - d019c85, M = 2
+     - both levels under make from an empty build folder: the slice to its final stage, views and sign-off run, the top to global route (its detailed route started); two trials on the slice outside make (slew margin at global route, ECO on global route parasitics)
+     - slice -78.5 extracted (as R18); top -65.4 placed, -99.7 after the tree, -50.1 at global route (as R18, R21); trial A -96.3 on its extracted route, trial B -68.0 after its ECO
+     - slice -0.382; top -0.705 at global route
+     - slice +1.0 fast; top -9.2 fast at global route
+     - 0 (top)
+     - slice 0 router markers; trial A 185 after its ECO, trial B 50
+     - 
+     - `R24 <R24_rebuild_from_an_empty_folder.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -327,7 +338,11 @@ of 2f6ab6f whose build folder held a copy of the routed database and the
 slice's sign-off run. R23 ran the top's ECO stage under make on 8b34121 (R22's routed
 database) with eight threads and its final stage with twelve, in the
 working tree; the slice's checks ran on R18's final slice, restored from a
-copy after the slice's ECO had run again by mistake.
+copy after the slice's ECO had run again by mistake. R24 ran make on the working
+tree of 256186d from an empty build folder with eight threads (the
+slice's sign-off run with three); its trials ran from a worktree of that
+commit with each trial's change, in build folders of their own, with six
+(A) and four (B) threads, and its scratch sessions with two.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes; it
 is a generated file. Its slice rows come from R18's final slice (the

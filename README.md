@@ -31,7 +31,14 @@ SS (+13.4 ps, -6.5 ps at FF in the final stage) and the reroute left 187
 router violations (R22: 956), but setup fell to -411.7 ps, since nets
 that the ECO sent back to the router came back three to six times longer;
 its sign-off run did not finish, as the machine that held the build was
-replaced (R23). The record of each run is in [runs/](runs/README.rst).
+replaced (R23). R24 rebuilt both levels under make from an empty build
+folder: the slice's figures and sign-off run equal R18's, and the top's
+equal R18's and R21's through global route (-50.1 ps); two trials on the
+slice showed that a slew margin at global route clears most slew misses
+(855 to 38) but leaves the route too dense for the ECO, and that the
+ECO's edits judged on the global router's parasitics predict the routed
+result (within 2.4 ps) but cost wires of unchanged nets (R24). The record
+of each run is in [runs/](runs/README.rst).
 
 ![vfu_slice final layout, run R18](runs/pictures/vfu_slice_final.png)
 ![geyser_vfu final layout under make, run R22](runs/pictures/geyser_vfu_final.png)
@@ -52,7 +59,8 @@ make), with its global route under make from R21 on commit `4a8c972`, and
 its detailed route, ECO, final stage and sign-off run under make from R22
 (route on `bdec31a`, ECO on `7a53eac`, final stage on `041caa7`), and
 its ECO with each slice's clock trimmed, and final stage, from R23 on
-commit `8b34121`; the IR
+commit `8b34121`; R24 rebuilt the slice and the top through global route
+on commit `256186d` with the same figures; the IR
 figures of R22 come from the project's script of commit `06dab8d`; the
 function figures
 come from R13, on commit `d019c85`, and the bench's new staging-buffer test
