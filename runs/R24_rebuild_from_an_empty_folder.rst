@@ -71,7 +71,13 @@ gave R18's and R21's figures again:
    timing: global_route fast setup WNS 152.8 ps TNS 0.0 ps hold WNS -9.2 ps TNS -9.2 ps
 
 The slices lead the top's flops by 436.1 to 458.3 ps at the tree stage, as
-in R18. Its detailed route was then started under make.
+in R18. The global route stage then failed after it had written its
+database: its script in the working tree was replaced by trial A's while
+the stage ran, and openroad went on reading the new file's tail after the
+old script's last line (``can't read "design_margin"``). The old script
+had run to its end, so the database stands; the script was put back, and
+``make top-route`` started the detailed route from it without running the
+global route again.
 
 Where the slice's slew misses come from
 ---------------------------------------
@@ -138,6 +144,9 @@ threads:
    * - ECO's reroute
      - 0 violations after 12 iterations
      - 185 violations after 12 iterations
+   * - after the ECO, extracted (SS setup / FF hold)
+     - -78.5 ps / +1.0 ps
+     - -95.0 ps / +9.9 ps
 
 The margin takes the slew misses after extraction from 855 to 38 at
 comparable setup, but the 1,169 more cells leave the route denser: the
@@ -196,9 +205,14 @@ On the global router's parasitics, the edit session's figure is within
 10.5 ps better on setup. But the edits left 1,532 nets that kept their
 pins and cells without wires (61 under make), found by comparing each
 net's pins, cells and wire in ``5_route.odb`` and the edited database, so
-the reroute was twice as large and ended with 50 violations. Which of the
-resizer's steps destroys those wires was not found. Neither plan asks for
-the option.
+the reroute was 1.7 times as large and ended with 50 violations. The same
+edit session run again with a count of nets without wires around each
+repair (four threads) shows where: none before the edits, 1,042 after
+the first setup repair (sizing and Vt swap alone; 242 cells were resized
+in the whole ECO), 1,184 after the second with its skew buffers, 1,335
+after hold repair and 1,397 at the end. So the sizing's trial moves,
+judged on the global router's routes, destroy the wires of the nets that
+they try, also where a move is undone. Neither plan asks for the option.
 
 The ECO's new detour list ran in both ECOs of the slice: 742 rerouted nets
 measured in trial B, 4 of them with guides over twice their pins' half
@@ -213,8 +227,7 @@ Not done in this run
   top's ``tool:`` row for IR drop was not tried again.
 - Trial A's layout was not taken through the final stage or a sign-off
   run; where its buffers went was not examined.
-- Trial B's extra destroyed wires were not traced to a step of the
-  resizer, and the option was not tried at the top.
+- The option of trial B was not tried at the top.
 
 The next work, from what this run showed:
 
