@@ -233,11 +233,39 @@ if {$step ne "edit"} {
 # reroute, whose nets came back three to six times longer than their pins' spread.
 load_stage 5_route {slow fast}
 set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
+
+# Where the plan asks for it, take every net's wire off its net while the edits run, and put it back
+# afterwards on each net that kept its pins and cells. With the edits judged on the global router's
+# parasitics, the resizer destroyed the wires of 1,532 nets whose pins and cells it left as they were
+# (trial B of run R24), which the router then had to route again. Taken off after the global route
+# in this session, the resizer's first update of the routes stopped on congestion (GRT-0232). With
+# both options, the slice's ECO read -62.4 ps of setup in its edit session and -64.8 ps after its
+# reroute (under make: -48.2 and -78.5 ps), and only the 752 touched nets were rerouted, but the
+# reroute ended at 32 violations after twelve iterations (trial C of run R24), so that neither plan
+# asks for them yet.
+set keep_wires [expr {[info exists plan(eco_keep_wires)] && $plan(eco_keep_wires)}]
+set detached [dict create]
+if {$keep_wires} {
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+      dict set detached [$net getName] $wire
+    }
+  }
+  puts "stage: wires of [dict size $detached] nets taken off for the edits"
+}
+
 set route_parasitics [expr {[info exists plan(eco_route_parasitics)] && $plan(eco_route_parasitics)}]
 if {$route_parasitics} {
   foreach {layers adjustment} $route(adjustment) {
     set_global_routing_layer_adjustment $layers $adjustment
   }
+  # Route every net globally in this session: with the routes read back from the stored guides,
+  # the first net that repair_design added stopped the router (GRT-0183, heap underflow in 3D maze
+  # routing, on R24's slice)
+  pin_access
+  global_route -congestion_report_file [report_file eco.congestion_first.rpt]
   global_route -start_incremental
   estimate_parasitics -global_routing
   puts "stage: touched nets are estimated on their global routes"
@@ -255,6 +283,10 @@ set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
     puts "stage: renamed net [$net getName] to [$net getName]_net"
+    if {[dict exists $detached [$net getName]]} {
+      dict set detached "[$net getName]_net" [dict get $detached [$net getName]]
+      dict unset detached [$net getName]
+    }
     $net rename "[$net getName]_net"
   }
 }
@@ -620,7 +652,18 @@ foreach net [$block getNets] {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
+  } elseif {[dict exists $detached $name] && [$net getWire] eq "NULL"} {
+    [dict get $detached $name] attach $net
+    dict unset detached $name
   }
+}
+if {$keep_wires} {
+  set dropped 0
+  dict for {name wire} $detached {
+    odb::dbWire_destroy $wire
+    incr dropped
+  }
+  puts "stage: wires put back on the nets that kept their pins and cells, $dropped dropped"
 }
 set unwired 0
 foreach net [$block getNets] {
