@@ -1,5 +1,5 @@
 R23: the top's ECO with each slice's clock trimmed, and its reroute
-=================================================================
+===================================================================
 
 R23 ran the top's ECO stage again on R22's route (the same routed
 database, ``build/geyser_vfu/5_route.odb``), with two changes to the ECO

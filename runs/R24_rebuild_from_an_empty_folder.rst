@@ -1,16 +1,17 @@
-R24: both levels rebuilt from an empty build folder, and two trials on the slice
-===============================================================================
+R24: both levels rebuilt from an empty build folder, and three trials on the slice
+==================================================================================
 
 The machine was replaced before R24, and its build folder was empty. R24
 ran make from synthesis on the working tree of commit 256186d (the flow
 scripts of the stages before the ECO are those of 8b34121): the slice to
 its final stage, views and sign-off run, and the top from synthesis to its
 detailed route. It then read where the slice's slew misses come from, and
-tried two changes on copies of the rebuilt slice outside make: a slew and
-capacitance margin in the global route stage's repair (trial A), and the
-ECO's edits judged on the global router's parasitics (trial B). Thread
-counts: make eight (the slice's sign-off run three), trial A six, trial B
-four, the scratch sessions two.
+tried changes on copies of the rebuilt slice outside make: a slew and
+capacitance margin in the global route stage's repair (trial A), the ECO's
+edits judged on the global router's parasitics (trial B), and the same
+with every unchanged net's wire kept (trial C). Thread counts: make eight
+(the slice's sign-off run three), trials A and C six, trial B four, the
+scratch sessions two to four.
 
 The slice from an empty folder
 ------------------------------
@@ -172,8 +173,8 @@ first net that ``repair_design`` added:
 so the trial's copy of the ECO script runs a full ``global_route`` (after
 ``pin_access``) in the edit session before ``-start_incremental``; a full
 global route there leaves every wire in place (checked: 0 nets without
-wires after it). The committed flagged path lacks that route and was not
-run. On the rebuilt slice's ``5_route.odb``, with four threads:
+wires after it); commit 6a34537 adds that route to the flagged path. On
+the rebuilt slice's ``5_route.odb``, with four threads:
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +215,43 @@ after hold repair and 1,397 at the end. So the sizing's trial moves,
 judged on the global router's routes, destroy the wires of the nets that
 they try, also where a move is undone. Neither plan asks for the option.
 
+Trial C: the same, with every unchanged net's wire kept
+-------------------------------------------------------
+
+The ECO script now lets a plan take every net's wire off its net before
+the edits and put it back afterwards on each net that kept its pins and
+cells (commit 6a34537, ``plan(eco_keep_wires)``). Taken off after the
+session's global route, the resizer's first update of the routes stopped:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   [WARNING EST-0165] Exception during parasitic update: GRT-0232.
+
+Taken off before it, the ECO ran through on the rebuilt slice's
+``5_route.odb`` with both options, with six threads:
+
+.. code-block:: text
+
+   stage: wires of 41416 nets taken off for the edits
+   timing: eco_repair slow setup WNS -62.4 ps TNS -249.6 ps hold WNS 23.4 ps TNS 0.0 ps
+   stage: wires put back on the nets that kept their pins and cells, 633 dropped
+   stage: 752 nets touched, wires of 0 destroyed here, 752 nets without wires
+   eco route: 13507 2774 1943 1184 904 678 498 444 288 252 102 79 32
+   timing: 5_eco.slow default setup WNS -64.8 ps TNS -397.3 ps hold WNS 22.9 ps TNS 0.0 ps
+   timing: 5_eco.fast default setup WNS 122.9 ps TNS 0.0 ps hold WNS 6.9 ps TNS 0.0 ps
+   check: 5_eco.slow 833 slew, 0 capacitance, 0 fanout violations
+
+Only the touched nets went back to the router, the edit session's figure
+is again within 2.4 ps of the extracted one, and setup ends 13.7 ps better
+than under make (-64.8 against -78.5 ps), with hold at +6.9 ps at FF. But
+the reroute's first iteration stood at 13,507 violations against 4,344
+under make with more nets to route (856), and it ended at 32 after twelve
+iterations. The guides of the touched nets come from a global route of
+every net in the edit session, which knows nothing of the wires in place;
+that this causes the harder reroute is likely but was not checked.
+Neither plan asks for the options yet.
+
 The ECO's new detour list ran in both ECOs of the slice: 742 rerouted nets
 measured in trial B, 4 of them with guides over twice their pins' half
 perimeter and 20 um, the longest 29.6 um for pins 14.5 um apart.
@@ -233,6 +271,8 @@ The next work, from what this run showed:
 
 - Slew: room for the repair's buffers (or a change at the beat's write
   fan-out) so that a margin can be taken without losing the route.
-- The ECO: keep the wires of nets whose pins and cells are unchanged when
-  the edits are judged on the global router's parasitics, and then try it
-  at the top, where R23's reroute lost 317 ps to longer nets.
+- The ECO: guides for the touched nets that respect the wires in place
+  when the edits are judged on the global router's parasitics (trial C
+  kept every unchanged wire and gained 13.7 ps, but left 32 violations),
+  and then the same at the top, where R23's reroute lost 317 ps to longer
+  nets.

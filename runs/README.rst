@@ -279,12 +279,12 @@ without macros.
    * - R24
      - both
      - d019c85, M = 2
-     - both levels under make from an empty build folder: the slice to its final stage, views and sign-off run, the top to global route (its detailed route started); two trials on the slice outside make (slew margin at global route, ECO on global route parasitics)
-     - slice -78.5 extracted (as R18); top -65.4 placed, -99.7 after the tree, -50.1 at global route (as R18, R21); trial A -96.3 on its extracted route, trial B -68.0 after its ECO
+     - both levels under make from an empty build folder: the slice to its final stage, views and sign-off run, the top to global route (its detailed route started); three trials on the slice outside make (slew margin at global route, ECO on global route parasitics, the same keeping unchanged wires)
+     - slice -78.5 extracted (as R18); top -65.4 placed, -99.7 after the tree, -50.1 at global route (as R18, R21); trial A -96.3 on its extracted route, trial B -68.0 and trial C -64.8 after their ECOs
      - slice -0.382; top -0.705 at global route
      - slice +1.0 fast; top -9.2 fast at global route
      - 0 (top)
-     - slice 0 router markers; trial A 185 after its ECO, trial B 50
+     - slice 0 router markers; after their ECOs trial A 185, trial B 50, trial C 32
      - 
      - `R24 <R24_rebuild_from_an_empty_folder.rst>`_
 
@@ -342,7 +342,7 @@ copy after the slice's ECO had run again by mistake. R24 ran make on the working
 tree of 256186d from an empty build folder with eight threads (the
 slice's sign-off run with three); its trials ran from a worktree of that
 commit with each trial's change, in build folders of their own, with six
-(A) and four (B) threads, and its scratch sessions with two.
+(A, C) and four (B) threads, and its scratch sessions with two to four.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes; it
 is a generated file. Its slice rows come from R18's final slice (the

@@ -37,7 +37,8 @@ equal R18's and R21's through global route (-50.1 ps); two trials on the
 slice showed that a slew margin at global route clears most slew misses
 (855 to 38) but leaves the route too dense for the ECO, and that the
 ECO's edits judged on the global router's parasitics predict the routed
-result (within 2.4 ps) but cost wires of unchanged nets (R24). The record
+result (within 2.4 ps) and, with every unchanged wire kept, end 13.7 ps
+better than under make, but leave 32 router violations (R24). The record
 of each run is in [runs/](runs/README.rst).
 
 ![vfu_slice final layout, run R18](runs/pictures/vfu_slice_final.png)
