@@ -61,7 +61,7 @@ The top from an empty folder
 ----------------------------
 
 ``make top-route THREADS=8`` (started once the slice's views were written)
-gave R18's and R21's figures again:
+gave R18's figures again through the tree and R21's at global route:
 
 .. code-block:: text
 

@@ -33,7 +33,7 @@ that the ECO sent back to the router came back three to six times longer;
 its sign-off run did not finish, as the machine that held the build was
 replaced (R23). R24 rebuilt both levels under make from an empty build
 folder: the slice's figures and sign-off run equal R18's, and the top's
-equal R18's and R21's through global route (-50.1 ps); two trials on the
+equal R18's through its tree and R21's at global route (-50.1 ps); two trials on the
 slice showed that a slew margin at global route clears most slew misses
 (855 to 38) but leaves the route too dense for the ECO, and that the
 ECO's edits judged on the global router's parasitics predict the routed
