@@ -80,6 +80,33 @@ had run to its end, so the database stands; the script was put back, and
 ``make top-route`` started the detailed route from it without running the
 global route again.
 
+Its detailed route under make (about three hours) repeated R22's to the
+marker, iteration by iteration (38686 12204 11052 ... 202 143 110), and
+ended at 110 router violations with -50.1 ps at the route stage's
+estimate. ``make top-eco THREADS=8`` then ran the ECO of commit 6a34537
+(the top's plan asks for neither new option), whose edits repeated R23's
+(1,154 cells added, 307 resized, 234 swapped in place, 3,035 nets
+touched, -94.9 ps at SS in the edit session), and for the first time
+listed where the incremental global route sends the rerouted nets:
+
+.. code-block:: text
+
+   route: 3035 rerouted nets measured, 192 with guides over twice their pins' half perimeter and 20 um, 0 without guides
+   route: detour addr_line\[509\] guides 610.5 um, pins' half perimeter 50.0 um, pins' centre (28.3, 413.1)
+   route: detour addr_line\[510\] guides 572.3 um, pins' half perimeter 59.7 um, pins' centre (28.1, 417.4)
+   route: detour addr_line\[517\] guides 515.9 um, pins' half perimeter 60.1 um, pins' centre (32.7, 418.7)
+   route: detour net42340 guides 477.7 um, pins' half perimeter 103.9 um, pins' centre (27.3, 346.9)
+   route: detour _19721_ guides 385.9 um, pins' half perimeter 74.2 um, pins' centre (33.4, 393.4)
+   route: detour net59556 guides 367.6 um, pins' half perimeter 27.6 um, pins' centre (19.2, 419.7)
+
+All twenty longest lie at x = 18 to 52 um, the west strip and the slices'
+west edges, fifteen of them at y = 393 to 427 um; their guides run 350
+to 611 um for pins 26 to 104 um apart, up to fourteen times the pins'
+spread. These are the nets (``addr_line[517]``, ``_19721_``) whose
+capacitance R23 saw grow three to six times after the reroute. The ECO's
+reroute was still running at the end of the session, so R24 has no
+routed or extracted figure for it.
+
 Where the slice's slew misses come from
 ---------------------------------------
 
@@ -259,8 +286,8 @@ perimeter and 20 um, the longest 29.6 um for pins 14.5 um apart.
 Not done in this run
 --------------------
 
-- The top's detailed route under make was started on the rebuilt slice;
-  the ECO, final stage and sign-off run of the top did not run in R24, nor
+- The top's ECO ran its edits but its reroute did not finish in R24;
+  the top's final stage and sign-off run did not run, nor
   ``flat-timing``, ``final-check``, ``scan-sim-top`` and ``ir-sum``, so the
   top's ``tool:`` row for IR drop was not tried again.
 - Trial A's layout was not taken through the final stage or a sign-off
@@ -271,6 +298,10 @@ The next work, from what this run showed:
 
 - Slew: room for the repair's buffers (or a change at the beat's write
   fan-out) so that a margin can be taken without losing the route.
+- The top's ECO: the incremental global route's detours of up to 611 um
+  in the west strip around y = 390 to 430 um (among them the
+  ``addr_line`` bits), which need room there or guides held near the
+  pins.
 - The ECO: guides for the touched nets that respect the wires in place
   when the edits are judged on the global router's parasitics (trial C
   kept every unchanged wire and gained 13.7 ps, but left 32 violations),

@@ -38,7 +38,10 @@ slice showed that a slew margin at global route clears most slew misses
 (855 to 38) but leaves the route too dense for the ECO, and that the
 ECO's edits judged on the global router's parasitics predict the routed
 result (within 2.4 ps) and, with every unchanged wire kept, end 13.7 ps
-better than under make, but leave 32 router violations (R24). The record
+better than under make, but leave 32 router violations; the top's ECO,
+run again, listed its global route's detours: 192 rerouted nets run over
+twice their pins' spread, the worst 611 um for pins 50 um apart, all in
+the west strip (R24). The record
 of each run is in [runs/](runs/README.rst).
 
 ![vfu_slice final layout, run R18](runs/pictures/vfu_slice_final.png)
