@@ -287,6 +287,17 @@ without macros.
      - slice 0 router markers; after their ECOs trial A 185, trial B 50, trial C 32
      - 
      - `R24 <R24_rebuild_from_an_empty_folder.rst>`_
+   * - R25
+     - top (both sign-off runs)
+     - d019c85, M = 2 (trial R: one register added)
+     - under make: the top's ECO again on R24's route, then ``make signoff`` (the top's final stage, both sign-off runs, every check of the project); the top's hold cells traced; trials outside make from the top's placed or synthesized netlist to global route (gates split by row band, a wider west strip, a register for the line gate's reset, a repair after the last legalisation) and the ECO with no layer adjustment
+     - top -411.7 extracted after the ECO (as R23); trials at global route: W -200.9, R -92.1, W and R -198.4, S -120.0 (R24: -50.1)
+     - top -39.0 (``signoff run``); trials at global route: W and R -0.70, S -0.45
+     - top +0.1 fast (``signoff run``), -11.8 fast flat
+     - 0 (trials)
+     - top 226 router markers in ``signoff run``, 70 shorts, DRC 5 rules (8 markers), 16 LVS shorts; IR sum 2.29%
+     - 
+     - `R25 <R25_top_hold_cells_and_west_strip.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -343,8 +354,12 @@ tree of 256186d from an empty build folder with eight threads (the
 slice's sign-off run with three); its trials ran from a worktree of that
 commit with each trial's change, in build folders of their own, with six
 (A, C) and four (B) threads, and its scratch sessions with two to four.
+R25 ran the top's ECO stage and ``make signoff`` under make on the working
+tree of 0baccdc with eight threads, on R24's build folder; its trials ran
+from worktrees of 0baccdc with each trial's change, in build folders of
+their own, with four to six threads, and its scratch sessions with two.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes; it
 is a generated file. Its slice rows come from R18's final slice (the
-slice's sign-off run of R22 wrote the same figures), and its top rows from
-the top's final layout that make built in R22, with its ECO.
+slice's sign-off runs of R22 and R25 wrote the same figures), and its top
+rows from the top's final layout that make built in R25, with R23's ECO.

@@ -75,3 +75,7 @@ that the top's global route stage saved under make with the plan of commit
 overflow), and ``geyser_vfu_final.png`` by the top's final layout that make
 built from its route and ECO (the final stage's ``geyser_vfu.final.png``),
 both scaled as above.
+
+In run R25 ``geyser_vfu_final.png`` was replaced by the top's final layout
+that ``make signoff`` built with R23's ECO (each slice's clock trimmed),
+scaled as above.

@@ -9,43 +9,34 @@ file. It is built in ASAP7 at 1.0 GHz as two levels: the lane-quad slice
 
 ![geyser_vfu after placement](runs/pictures/geyser_vfu_place.png)
 
-The design is **not signed off**. The slice is routed to GDS without a
-router, DRC or LVS error, with a post-route ECO; its `signoff run` ends
-OPEN on 78.5 ps of setup after extraction, slew misses and a wide clock
-tree (R18, run again in R22). The top now runs under make from its
-floorplan to GDS on the slice's views (R21, R22): placement at -65.4 ps,
-global route at -50.1 ps with no overflow, detailed route to 110 router
-violations after twenty iterations, and a post-route ECO that repaired hold
-(+13.0 ps at SS, -1.3 ps at FF, from -78.4 and -65.5 ps) but not setup
-(-110.1 ps), and left 956 router violations. Its `signoff run` on that
-layout fails DRC (ten rules, at the slices' west edges and the strap pair
-where the channels meet the west strip) and leaves slack, clocks, slew,
-routing, 97 LVS shorts and the level check open (R22). Its static IR drop
-fails in `signoff run` (3.94%) because the command loads each hardened
-slice's power at the middle of its pin shapes; sign-off's own drop script,
-run again with the slices' current where the top's vias land, reads 1.79%
-(on the route without the ECO), and the project's IR sum passes at 2.31% on
-the final layout (a `tool:` row in `signoff/pending`, R22). R23 ran the top's ECO again on
-R22's route with each slice's clock pin trimmed by buffers: hold is met at
-SS (+13.4 ps, -6.5 ps at FF in the final stage) and the reroute left 187
-router violations (R22: 956), but setup fell to -411.7 ps, since nets
-that the ECO sent back to the router came back three to six times longer;
-its sign-off run did not finish, as the machine that held the build was
-replaced (R23). R24 rebuilt both levels under make from an empty build
-folder: the slice's figures and sign-off run equal R18's, and the top's
-equal R18's through its tree and R21's at global route (-50.1 ps); two trials on the
-slice showed that a slew margin at global route clears most slew misses
-(855 to 38) but leaves the route too dense for the ECO, and that the
-ECO's edits judged on the global router's parasitics predict the routed
-result (within 2.4 ps) and, with every unchanged wire kept, end 13.7 ps
-better than under make, but leave 32 router violations; the top's ECO,
-run again, listed its global route's detours: 192 rerouted nets run over
-twice their pins' spread, the worst 611 um for pins 50 um apart, all in
-the west strip (R24). The record
+The design is **not signed off**. Both levels build under make from an
+empty build folder (R24), and `make signoff` has run every level's stages,
+both `signoff run`s and every check of the project (R25, on R24's build
+folder). The slice is routed to GDS without a router, DRC or LVS error,
+with a post-route ECO; its `signoff run` ends OPEN on 78.5 ps of setup
+after extraction, slew misses and a wide clock tree (R18, run again in R24
+and R25). The top is routed to GDS on the slice's views: placement at
+-65.4 ps, global route at -50.1 ps with no overflow, detailed route to 110
+router violations, and a post-route ECO that trims each slice's clock and
+meets hold at every corner (+0.1 ps at FF) but leaves setup at -411.7 ps
+and 187 router violations, since its reroute sends the touched nets round
+the full west strip (R22 to R25). Its `signoff run` ends OPEN on slack,
+clocks, slew, routing (226 markers, 70 shorts), DRC (5 rules, 8 markers),
+16 LVS shorts and the level check (R25). Its static IR drop fails in
+`signoff run` (3.94%) because the command loads each hardened slice's power
+at the middle of its pin shapes; sign-off's own drop script, run again with
+the slices' current where the top's vias land, reads 1.79% (on the route
+without the ECO), and the project's IR sum passes (a `tool:` row in
+`signoff/pending`, R22, R25). R25 found that about a sixth of the top's
+cells are hold cells, most on the input ports, whose hold deficit comes
+from the 5% derates on a clock tree about 880 ps deep, and tried a wider
+west strip, a register of its own for the coalescer's line gate reset and
+a repair after the global route stage's last legalisation; none was better
+at global route on the worst path, so the flow stays as it was (R25). The record
 of each run is in [runs/](runs/README.rst).
 
 ![vfu_slice final layout, run R18](runs/pictures/vfu_slice_final.png)
-![geyser_vfu final layout under make, run R22](runs/pictures/geyser_vfu_final.png)
+![geyser_vfu final layout under make, run R25](runs/pictures/geyser_vfu_final.png)
 
 ## Targets and results
 
@@ -64,7 +55,9 @@ its detailed route, ECO, final stage and sign-off run under make from R22
 (route on `bdec31a`, ECO on `7a53eac`, final stage on `041caa7`), and
 its ECO with each slice's clock trimmed, and final stage, from R23 on
 commit `8b34121`; R24 rebuilt the slice and the top through global route
-on commit `256186d` with the same figures; the IR
+on commit `256186d` with the same figures; R25 ran the top's ECO, final
+stage and sign-off run, the slice's sign-off run and the project's checks
+under `make signoff` on commit `0baccdc` (the same flow for every stage); the IR
 figures of R22 come from the project's script of commit `06dab8d`; the
 function figures
 come from R13, on commit `d019c85`, and the bench's new staging-buffer test
@@ -73,7 +66,7 @@ floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) (R19); -38.0 ps at global route after repair with the slices' lead window lowered (TNS -0.74 ns; hold -13.1 ps, -38.7 ps at FF) (R20); -152.4 ps extracted without the ECO (`signoff run`, 391 of 23,757 endpoints; hold -83.1 ps at SS, -76.6 ps at FF) (R21, trial Y); under make with the plan of `4a8c972`, -50.1 ps at global route after repair (hold -4.5 ps, -9.2 ps at FF) (R21); under make, -112.3 ps extracted after detailed route (hold -78.4 ps, -65.5 ps at FF), -110.1 ps after the ECO (`signoff run`, 190 of 23,757 endpoints; hold +13.0 ps at SS, -1.3 ps at FF on one endpoint) (R22); the ECO with each slice's clock trimmed: -94.9 ps in its edit session, -411.7 ps extracted after its reroute (hold +13.4 ps at SS, -6.5 ps at FF in the final stage; no sign-off run) (R23) | R15, R18, R19, R20, R21, R22, R23 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) (R19); -38.0 ps at global route after repair with the slices' lead window lowered (TNS -0.74 ns; hold -13.1 ps, -38.7 ps at FF) (R20); -152.4 ps extracted without the ECO (`signoff run`, 391 of 23,757 endpoints; hold -83.1 ps at SS, -76.6 ps at FF) (R21, trial Y); under make with the plan of `4a8c972`, -50.1 ps at global route after repair (hold -4.5 ps, -9.2 ps at FF) (R21); under make, -112.3 ps extracted after detailed route (hold -78.4 ps, -65.5 ps at FF), -110.1 ps after the ECO (`signoff run`, 190 of 23,757 endpoints; hold +13.0 ps at SS, -1.3 ps at FF on one endpoint) (R22); the ECO with each slice's clock trimmed: -94.9 ps in its edit session, -411.7 ps extracted after its reroute (hold +13.4 ps at SS, -6.5 ps at FF in the final stage; no sign-off run) (R23); its `signoff run`: -411.7 ps on 431 of 23,757 endpoints (TNS -39.0 ns), -160.1 ps at TT, -20.8 ps at FF; hold +0.1 ps at FF (R25) | R15, R18, R19, R20, R21, R22, R23, R25 |
 | return latency, last beat to first writeback | 11 cycles at most | 9 cycles (`FIGURE return_latency`) | bench `test=workload`, R13 |
 | coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 (`FIGURE vec4_cycles`); 8 at M = 4 | bench `test=workload`, R13 |
 | merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
@@ -82,9 +75,9 @@ floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 | slice utilization | 48% at RTL freeze | 49.2% placed | R15 |
 | channels between slices | 12 um at most | 11.88 um | R4 |
 | SLVT share | 28% of instances at most | slice 0.6% placed (R15), 2,020 of 87,621 final (2.3%, fill included, R18); top 3.8% placed (R18), 4.5% at global route (R19) | R15, R18, R19 |
-| static IR drop | 3% per rail | slice: no miss in `signoff run`; sum of both levels 2.92% on VDD, 2.83% on VSS with the top's wires estimated at the tree stage and default activity (`make ir-sum`) (R15); top's `signoff run` with the slices' power: 3.94% on VDD, 3.44% on VSS against its 2%, worst at the slices (R21, trial Y), the slices' power taken at one column (R22); sign-off's own script with the slices' current at the top's via landings 1.79% and 1.66%; `make ir-sum` with the sign-off runs' power: top 1.74%, slice in place 0.55%, sum 2.29% on VDD, 2.11% on VSS on the route without the ECO, and top 1.76%, sum 2.31% on VDD on the final layout made under make (R22) | R15, R21, R22 |
-| pre-route RC against extraction | 90% of nets within 10% | slice 47.6% with the fitted RC, 33.5% with the platform's | R15 |
-| global route to extracted WNS | within 30 ps, no endpoint that met failing | slice 29.5 ps apart before its ECO, 12 endpoints that met 15 ps fail (R15); 14.5 ps apart on its final layout with the ECO, one endpoint (R23); top 61.8 ps apart, 183 endpoints (R22) | R15, R22, R23 |
+| static IR drop | 3% per rail | slice: no miss in `signoff run`; sum of both levels 2.92% on VDD, 2.83% on VSS with the top's wires estimated at the tree stage and default activity (`make ir-sum`) (R15); top's `signoff run` with the slices' power: 3.94% on VDD, 3.44% on VSS against its 2%, worst at the slices (R21, trial Y), the slices' power taken at one column (R22); sign-off's own script with the slices' current at the top's via landings 1.79% and 1.66%; `make ir-sum` with the sign-off runs' power: top 1.74%, slice in place 0.55%, sum 2.29% on VDD, 2.11% on VSS on the route without the ECO, and top 1.76%, sum 2.31% on VDD on the final layout made under make (R22); top 1.74%, sum 2.29% on VDD and 2.11% on VSS with R23's ECO, and 3.94% again in `signoff run` (R25) | R15, R21, R22, R25 |
+| pre-route RC against extraction | 90% of nets within 10% | slice 47.6% with the fitted RC, 33.5% with the platform's (R15; 47.6% and 33.3% in R23 and R25); top 41.7% and 23.4% (R25) | R15, R25 |
+| global route to extracted WNS | within 30 ps, no endpoint that met failing | slice 29.5 ps apart before its ECO, 12 endpoints that met 15 ps fail (R15); 14.5 ps apart on its final layout with the ECO, one endpoint (R23); top 61.8 ps apart, 183 endpoints (R22); top 361.6 ps apart, 412 endpoints, after R23's ECO (R25) | R15, R22, R23, R25 |
 
 ## Status
 
@@ -123,7 +116,10 @@ Closed:
   simulation (`tests/scan`), flat timing (`tests/flat`), the IR sum
   (`tests/ir`), the RC fit and its check and the global-route comparison
   (`tests/rc`). `make signoff` runs them all after both levels and the
-  sign-off command; it has not yet been run end to end.
+  sign-off command. It ran every step in R25, on the build folder that R24
+  had filled from empty with the same flow, so that it rebuilt only the
+  top's ECO and final stage; it has not run from an empty folder in one
+  go, which takes about ten hours at eight threads.
 
 Open (each stands in `signoff/pending`):
 - Slice timing after extraction and the ECO: -78.5 ps on the cone from
@@ -152,7 +148,16 @@ Open (each stands in `signoff/pending`):
   violations, but the rerouted nets came back three to six times longer,
   and setup fell from -94.9 ps in the edit session to -411.7 ps extracted.
   The ECO now lists the longest detours of its global route; it does not
-  yet keep them short or judge its edits on routed wires.
+  yet keep them short or judge its edits on routed wires. Its `signoff
+  run` (R25) ends OPEN on slack, clocks, slew, routing (226 markers, 70
+  shorts), DRC (5 rules, 8 markers, at slice 1's west edge), 16 LVS
+  shorts, IR (`tool:`) and the level check; flat timing reads -414.4 ps
+  setup and -11.8 ps hold at FF, out of the slices.
+- The top's hold cells (R25): 10,445 after its tree, 7,042 of the final
+  12,139 in the west strip. Most of the deficit lies on the input ports,
+  whose hold counts from the mean clock arrival with the 5% derates on a
+  tree about 880 ps deep; four clock gates of 1,064 to 1,348 flops each
+  along the west strip set that depth.
 - The top's IR drop in `signoff run` is a `tool:` row (above); the project's
   sum stands in, and its worst is the east strip's west end, whose rails
   reach a strap stack only to the east.
