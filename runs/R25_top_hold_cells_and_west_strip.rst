@@ -298,6 +298,35 @@ edits were R23's again, and the detours fell by half but stayed:
 (under make: 192 nets, the longest 610.5 um for the same pins). So the
 global router finds the west strip full around those pins even with every
 track counted, and the reservation is not the main cause of the detours.
+The router stopped once on a pin without access (DRT-1231, the coalescer's
+``base_carry[25]``) instead of twice, and its reroute ended after twelve
+iterations (16833 2065 1410 650 472 405 294 269 251 249 212 205 194):
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the ECO's reroute, extracted
+     - under make (R23, R25)
+     - trial E
+   * - setup at SS
+     - -411.7 ps, TNS -39.0 ns
+     - -581.4 ps, TNS -21.9 ns
+   * - setup at FF
+     - -20.8 ps
+     - -123.9 ps
+   * - hold at SS / FF
+     - +13.4 / +0.1 ps
+     - +13.0 / -0.5 ps
+   * - router violations
+     - 187
+     - 194
+   * - slew / capacitance misses at SS
+     - 1,832 / 51
+     - 1,672 / 29
+
+TNS and the electrical misses fall, but the worst path is worse, the
+coalescer's compare from ``base_line[31]`` to ``match_held[5]``
+(-581.4 ps), so the ECO keeps the flow's reservation.
 
 Not done in this run
 --------------------
@@ -309,8 +338,8 @@ Not done in this run
   takes about ten hours at eight threads (R24's and R25's stage times),
   longer than one sitting.
 - Trials G, W, R and S were not routed in detail, nor taken into make.
-- Trial E's detailed reroute was still running when this record was
-  written, so it has no routed or extracted figure here.
+- Trial E's layout was not taken through the final stage or a sign-off
+  run.
 
 The next work, from what this run showed:
 

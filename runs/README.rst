@@ -291,11 +291,11 @@ without macros.
      - top (both sign-off runs)
      - d019c85, M = 2 (trial R: one register added)
      - under make: the top's ECO again on R24's route, then ``make signoff`` (the top's final stage, both sign-off runs, every check of the project); the top's hold cells traced; trials outside make from the top's placed or synthesized netlist to global route (gates split by row band, a wider west strip, a register for the line gate's reset, a repair after the last legalisation) and the ECO with no layer adjustment
-     - top -411.7 extracted after the ECO (as R23); trials at global route: W -200.9, R -92.1, W and R -198.4, S -120.0 (R24: -50.1)
+     - top -411.7 extracted after the ECO (as R23); trials at global route: W -200.9, R -92.1, W and R -198.4, S -120.0 (R24: -50.1); trial E -581.4 extracted after its reroute
      - top -39.0 (``signoff run``); trials at global route: W and R -0.70, S -0.45
      - top +0.1 fast (``signoff run``), -11.8 fast flat
      - 0 (trials)
-     - top 226 router markers in ``signoff run``, 70 shorts, DRC 5 rules (8 markers), 16 LVS shorts; IR sum 2.29%
+     - top 226 router markers in ``signoff run``, 70 shorts, DRC 5 rules (8 markers), 16 LVS shorts; IR sum 2.29%; trial E 194 router markers after its reroute
      - 
      - `R25 <R25_top_hold_cells_and_west_strip.rst>`_
 
