@@ -149,7 +149,9 @@ synthesis. Nothing from the kit is copied into the repository.
    * - clock tree
      - ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT, root ``BUFx12``
    * - hold repair
-     - ``BUFx2``, ``BUFx3`` and ``BUFx4`` in LVT
+     - ``BUFx2``, ``BUFx3`` and ``BUFx4`` in LVT, and the kit's delay cells
+       ``HB1xp67`` to ``HB4xp67`` in LVT, which the platform's list bars
+       elsewhere
    * - scan flops
      - ``DFFHQNx1``, ``x2``, ``x3`` and their twins ``SDFHx1``, ``x2``, ``x3``
    * - fill
@@ -218,8 +220,9 @@ Data flows from east to west. The beat enters on the east edge, where its
 input registers sit, and the four 64x256 queue macros follow as two facing
 pairs. The pair nearest the east edge holds the low half of the beat. In each
 pair bank 0 is in MY and bank 1 in R0, so their M4 pins face each other
-across a 14 um channel, which holds the write fan-out, the bank select and
-the merge input register. The two pairs stand back to back. West of the queue
+across a channel, 20.5 um wide for the low pair and 14 um for the high pair,
+which holds the write fan-out, the bank select and the merge input
+register. The two pairs stand back to back. West of the queue
 come the crossbar and staging, then conversion and the output registers, with
 the two descriptor macros (MY, pins facing east) and the address generators
 near the west edge. An 11 um column west of the descriptor macros holds the
@@ -238,12 +241,12 @@ dispatch and writeback port registers.
    * - keep-out around each macro
      - 2.0 um, the rows are cut there
    * - queue macros (33.25 x 46.80 um)
-     - at x = 114.264 (MY), 161.514 (R0), 198.018 (MY), 245.268 (R0), on the
+     - at x = 108.216 (MY), 155.466 (R0), 189.378 (MY), 243.108 (R0), on the
        south edge of the core
    * - descriptor macros (16.72 x 21.60 um)
      - at x = 11.988 (MY), y = 10.80 and 36.45
    * - east margin for the beat registers
-     - 12 um
+     - 14.2 um
 
 The outline follows from the utilization target and the top's aspect ratio.
 The rows must hold the placed cell area at about 48%. The first placement of
@@ -449,10 +452,12 @@ meets, and fails unless they are rejected.
 Routing
 -------
 
-Global route (``flow/scripts/global_route.tcl``) uses the set-up's layers,
-M2 to M6 for signals and M4 to M6 for clocks, and holds back 15% of each
-layer's tracks. The platform's 25% left 1,769 overflows above the queue that
-the router could not clear. Global placement also keeps the cell density of
+Global route (``flow/scripts/global_route.tcl``) uses the set-up's layers:
+signals on M2 to M6 in the slice and on M2 to M7 at the top, clocks on M4 to
+M6 in the slice, and the top's clock nets on M6 and M7
+(``plan(clock_layers)``). It holds back 10% of the tracks on M2 to M6. The
+platform's 25% left 1,769 overflows above the slice's queue that the router
+could not clear. Global placement also keeps the cell density of
 the strip above the queue macros at 50% (``plan(sparse_regions)``), because
 every east-west wire that does not cross the macros on M6 passes there.
 After routing, slew and capacitance are repaired, then setup to the stage
@@ -520,8 +525,8 @@ flat.
 Placement settings
 ------------------
 
-Both levels place timing-driven at a target density of 0.62. Only the slice
-places routability-driven as well, because the top's congestion is the beat
+Both levels place timing-driven, the slice at a target density of 0.62 and
+the top at 0.40. Only the slice places routability-driven as well, because the top's congestion is the beat
 trunk's wiring, which inflating cells cannot relieve.
 
 Timing repair after global placement first removes the placer's buffers and

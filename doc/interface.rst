@@ -255,7 +255,8 @@ Beats that break the order rule
      - outcome
    * - a data beat for an issued slot that has not yet arrived, out of order
      - written at its slot and merged in its turn, so the data stays right;
-       sets ``STATUS.ORDER``; the 11-cycle bound no longer holds
+       sets ``STATUS.ORDER``; the 11-cycle bound does not hold until no beat
+       is owed and no fetch is in flight
    * - a data beat for a slot with no request in flight, or a second beat for
        a slot whose beat is already held
      - dropped; sets ``STATUS.DROPPED``
@@ -288,9 +289,10 @@ and ``ring_in_valid`` is low for at least one cycle between packets.
      - data, least significant byte first; zero in a read request and in a
        write reply
 
-A unit forwards every packet that is not for it to ``ring_out`` two
-``ring_clk`` cycles after it samples each byte, because it must see the hops
-byte before it can pass byte 0 on. Hops are decreased by one in a request and
+A unit forwards every packet that is not for it to ``ring_out``. It must see
+the hops byte before it can pass byte 0 on, so it puts a byte sampled at a
+``ring_clk`` edge on ``ring_out`` from the next edge, and the next unit
+samples it two edges later. Hops are decreased by one in a request and
 left unchanged in a reply. It takes a request with hops 0, performs the access in
 the core, and then sends a reply of the same register number with hops 0: the
 read data, or zero after a write. The ring master must keep one access outstanding on
@@ -320,7 +322,7 @@ leaves them as they are.
    * - 0
      - ``TABLE_BASE_LO``
      - read, write
-     - descriptor table base, bits 31:6; bits 5:0 read as zero
+     - descriptor table base, bits 31:6
    * - 1
      - ``TABLE_BASE_HI``
      - read, write
@@ -338,7 +340,8 @@ leaves them as they are.
      - read
      - read as zero; writes are ignored and still replied to
 
-A write to ``TABLE_BASE_LO`` or ``TABLE_BASE_HI`` is seen by the next
+Bits that the table does not list read as zero, and writes to them are
+ignored. A write to ``TABLE_BASE_LO`` or ``TABLE_BASE_HI`` is seen by the next
 descriptor fill that is formed after the write's reply. A fill already issued
 keeps the old base, and entries already in the descriptor cache stay valid:
 issue an invalidate after you change the base. A read and a write of one
@@ -368,15 +371,19 @@ Resets
 Both resets are synchronised to their own clock on assertion and on release,
 so every port changes only at an edge of its clock. The core reset takes
 effect at the third ``clk`` edge after ``rst_n`` falls and ends at the third
-edge after it rises. From the edge at which it takes effect until it ends,
-``op_ready``, ``wb_valid``, ``l1req_valid`` and ``l1rsp_credit`` are low and
-``l1rsp_valid`` is ignored. Instructions that the unit had taken before it are
-lost, so the scheduler must not count on their writebacks.
+edge after it rises. ``op_ready``, ``wb_valid``, ``l1req_valid`` and
+``l1rsp_credit`` are gated behind their registers, so they are already low
+when sampled at the edge at which the reset takes effect, and stay low until
+it ends. ``l1rsp_valid`` is ignored from that edge. Instructions that the
+unit had taken before it are lost, so the scheduler must not count on their
+writebacks.
 
 The ring reset likewise takes effect at the third ``ring_clk`` edge after
-``ring_rst_n`` falls and ends at the third edge after it rises; from then
-until it ends ``ring_out_valid`` is low, and a packet may start at the edge
-at which it ends.
+``ring_rst_n`` falls and ends at the third edge after it rises.
+``ring_out_valid`` is a register output that changes at the edge at which the
+reset takes effect, so that edge can still sample one byte of a packet being
+cut. It is low when sampled at every later edge until the reset ends, and a
+packet may start at the edge at which it ends.
 
 A core reset alone leaves the ring node running. An access in flight stays
 pending and is performed once the core leaves reset, and its reply is sent.

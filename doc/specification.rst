@@ -33,8 +33,8 @@ A fetch goes through these steps:
    one component a cycle. Each lane selects and converts its component, and
    the top assembles the 1,024-bit writeback from the eight slices.
 
-Fetches retire in order. Up to 16 fetches can be in flight, and up to 128
-data requests.
+Fetches retire in order. Up to 16 fetches can hold a fetch-table entry, and
+up to 128 data requests can be in flight.
 
 Addresses and alignment
 -----------------------
@@ -43,9 +43,9 @@ Lane *i*'s element starts at::
 
     address = (base + index_i * stride + offset) mod 2**48
 
-with ``index_i`` and ``stride`` unsigned. The address bits below the component
-size (none for 8 bits, bit 0 for 16 bits, bits 1:0 for 32 bits and
-10:10:10:2) are taken as zero, so an element always starts on its component
+with ``index_i``, ``stride`` and ``offset`` unsigned. The address bits below
+the component size (none for 8 bits, bit 0 for 16 bits, bits 1:0 for 32 bits
+and 10:10:10:2) are taken as zero, so an element always starts on its component
 size. You keep base, stride and offset multiples of the component size, and
 the rule then changes nothing. The element is ``E`` bytes long: the component
 count times the component size, or 4 for 10:10:10:2.
@@ -53,7 +53,8 @@ count times the component size, or 4 for 10:10:10:2.
 A lane is live when its mask bit is set and its index is below the record
 count. Only live lanes issue requests. Part 0 of a live lane is the line of
 its first byte, and part 1, when the element straddles a line boundary, the
-next line. An element of at most 16 bytes that starts on its component size
+next line, modulo 2**48 (the line after the last one below 2**48 is line
+0). An element of at most 16 bytes that starts on its component size
 covers at most four dwords, which is the width of one lane's staging buffer.
 
 A fetch in which no lane is live issues no request. It still takes a
@@ -140,8 +141,8 @@ Component *c* (0 to count - 1) of an element is read from the bytes at
    * - float
      - 16 bits: the half-precision value exactly in single precision
        (subnormals become normal numbers, infinities stay infinite, and a NaN
-       becomes a quiet NaN with the half's mantissa in bits 22:13 and bit 22
-       set); 32 bits: the bits unchanged
+       becomes a quiet NaN with the half's sign, its mantissa in bits 22:13
+       and bit 22 set); 32 bits: the bits unchanged
 
 Three combinations have no natural meaning and are fixed as follows: 32-bit
 unorm and snorm return the bits unchanged, and 8-bit and 10:10:10:2 float are
@@ -300,8 +301,8 @@ Front end and descriptor cache
 The tag array has 128 entries, indexed by descriptor index bits 6:0, each with
 a valid bit, the tag (index bits 9:7) and the component count. On a miss the
 front end stalls the operand port, issues a fill request for the line at
-``table_base + 16 * index`` (rounded down to its line) with tag {1, index[6:0]},
-and waits for the fill beat. The slices write the 16 bytes at byte
+``table_base + 16 * index`` (rounded down to its line, modulo 2**48) with tag
+{1, index[6:0]}, and waits for the fill beat. The slices write the 16 bytes at byte
 16 * index[1:0] of the beat into their descriptor macros; the tag array
 captures the component count from the same beat. The front end then looks the
 index up again, and it hits.
@@ -321,11 +322,13 @@ Fetch table
 -----------
 
 The fetch table has 16 entries, given out in order at dispatch. An entry holds
-the destination, component count, request count and state of its fetch, and
-is freed after its last writeback. With 16 fetches in flight and 128 tags, a
-vec4 FP32 stream keeps its 8 cycles per fetch while the L1 returns a beat
-within about 100 cycles of its request; the workload run measures it at a
-stated latency.
+the destination, component count, request count and state of its fetch. It
+is freed at the ``clk`` edge at which the slices sample the fetch's last
+writeback command, four cycles before that writeback is sampled at the west
+pins, so more than 16 taken fetches can be short of their writeback at the
+port. With 16 fetches in flight and 128 tags, a vec4 FP32 stream keeps its 8
+cycles per fetch while the L1 returns a beat within about 100 cycles of its
+request; the workload run measures it at a stated latency.
 
 Resets and the ring crossing
 ----------------------------
@@ -388,8 +391,10 @@ clock gate's test enable is ``scan_en``.
 
 Every top-level port is registered right behind its pin, and every slice
 port inside the slice at its edge, so each path across the boundary is one
-cycle of wire between two registers. The top takes about 70% of that cycle;
-*Geyser-VFU timing constraints* derives the budgets.
+cycle of wire between two registers. The exceptions are ``ring_in_valid``
+and ``ring_in_data``, which also decide at the pins whether byte 0 of a packet
+is forwarded, within the ring's 2.0 ns budget. The top takes about 70% of
+that cycle; *Geyser-VFU timing constraints* derives the budgets.
 
 Power
 -----
