@@ -71,7 +71,7 @@ The flow stops with an error on:
   and ``VSS`` after the grid and after placement),
 - a port without a place, or a pin group that does not fit its span,
 - illegal placement (``check_placement``),
-- global route overflow, or setup or hold slack below -20 ps after repair at
+- global route overflow, or setup or hold slack below -70 ps after repair at
   global route, which stops the flow before detailed routing,
 - a clock tree outside the limits of its clock report,
 - a cell without layout in the GDS, other than the SRAM macros, whose kit
@@ -463,7 +463,8 @@ every east-west wire that does not cross the macros on M6 passes there.
 After routing, slew and capacitance are repaired, then setup to the stage
 margin and hold, each followed by an incremental route. The stage saves a
 picture of the congestion, ``reports/<level>.global_route.png``, also when
-global route fails, and stops when setup or hold slack is below -20 ps.
+global route fails, and stops when setup or hold slack is below -70 ps at
+either level.
 
 Detailed route (``flow/scripts/route.tcl``) follows the global route's
 guides on the same layers. Antennas are checked after it and repaired, with

@@ -73,15 +73,6 @@ set plan(clock_layers) {M6 M7}
 # ps; overflow stayed at 0 (trial of run R19).
 set plan(global_route_options) {-resistance_aware}
 
-# Worst slack from which detailed routing may start, in ps; the stage settings give 70. After repair
-# at global route the top read -129.2 ps setup and -24.9 ps hold (run R18), on port paths and on the
-# L1 return's paths to the northern slices, whose causes are the clock's insertion delay (about
-# 890 ps at the top's flops, where the 5% derates part launch and capture by about 88 ps) and the
-# distance from the east strip's L1 return to slice 0. Either needs the tree and placement run
-# again. The first full pass routes, extracts and signs off the top as it stands, so that the
-# detailed route's, extraction's and sign-off's figures are known; the gate stands at 140 ps for it.
-set route(start_slack) 140
-
 # Repair slew after the tree, whose clones of the fetch table's clock gates share one enable net
 set plan(cts_repair_design) 1
 set plan(clock_limits,slow) {skew 100 insertion 800 slew 60 lead {470 540}}
