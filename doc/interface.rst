@@ -359,7 +359,8 @@ Resets
    * - ``rst_n``
      - 8 ``clk`` cycles
      - clears the core and slices: descriptor valid bits, fetches, tags,
-       credits, registers; drops every instruction not yet written back
+       credits, registers; drops every instruction not yet written back. An
+       access in flight is performed exactly once and gets its reply.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - clears the ring node and the ring side of the crossing; an access in
@@ -378,14 +379,36 @@ The ring reset likewise takes effect at the third ``ring_clk`` edge after
 until it ends ``ring_out_valid`` is low, and a packet may start at the edge
 at which it ends.
 
-A core reset alone leaves the ring node running. An access in flight stays
-pending and is performed once the core leaves reset, and its reply is sent.
-If the core had already performed a write before the reset took effect, the
-reset clears the register again, so you read back either the reset value or
-the written one. A ring reset alone lets
-the core run on. Its side of an access in flight returns to idle, the core
-completes or abandons the access, and the master, which gets no reply, must
-issue the access again once ``ring_rst_n`` is high.
+A core reset alone leaves the ring node running, and the handshake of an
+access in flight completes. What the access does depends on whether the core
+performed it before the edge at which the reset takes effect:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - access
+     - performed before the reset takes effect
+     - not yet performed
+   * - read
+     - the reply carries the value that the register held when the core
+       performed the read
+     - performed once the core leaves reset, and the reply carries the value
+       read then
+   * - write
+     - the reset clears the register again, and the write is not repeated
+     - performed once the core leaves reset, so the written value lands
+
+The reply does not show which case applied. After a write that meets a
+core reset you read back either the reset value or the written one, and a
+read that meets a core reset replies with either the value from before the
+reset or the value read after it, never a mixture of the two. A read reply
+that leaves the unit while the core is still in reset carries the value from
+before the reset.
+
+A ring reset alone lets the core run on. Its side of an access in flight
+returns to idle, the core completes or abandons the access, and the master,
+which gets no reply, must issue the access again once ``ring_rst_n`` is high.
 
 Scheduler and master obligations
 --------------------------------

@@ -82,17 +82,15 @@ module vfu_ring_crossing (
   assign access_register = hold_register;
   assign access_data = hold_data;
 
+  // Keep the acknowledge and the read data through a core reset, because the ring side may
+  // still capture the data behind an acknowledge that it has already synchronised. The
+  // acknowledge falls with the request, or when the ring domain is in reset.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (access) begin
+      acknowledge <= 1'b1;
+      read_hold <= read_data;
+    end else if (!request_live) begin
       acknowledge <= 1'b0;
-      read_hold <= '0;
-    end else begin
-      if (access) begin
-        acknowledge <= 1'b1;
-        read_hold <= read_data;
-      end else if (!request_live) begin
-        acknowledge <= 1'b0;
-      end
     end
   end
 
