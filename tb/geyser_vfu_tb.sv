@@ -2344,6 +2344,8 @@ module geyser_vfu_tb;
     end
     $display("reset sweep: ring reset 0.5 to 3.5 ns after the last byte of a write, at 4 offsets");
 
+    read_reset_sweep();
+
     // Traffic still runs afterwards
     build_pool(6, table_base_model, 1'b1);
     ring_write(REGISTER_CONTROL, 32'd1);
@@ -2351,6 +2353,110 @@ module geyser_vfu_tb;
     random_traffic(20, 0);
     wait_idle(4000);
     check_status_and_clear(0);
+  endtask
+
+  // Ring reads across a core reset
+
+  localparam logic [31:0] HELD_READ_VALUE = 32'hABCD_EF40;
+  localparam int LONG_CORE_RESET_CYCLES = 80;
+
+  logic [31:0] registers_before_reset [4];
+  longint replies_seen = 0;
+  longint read_replies_in_core_reset = 0;
+
+  function automatic logic core_reset_acting();
+    return core_reset_has_acted && cycle >= core_first_low_edge + 2 && cycle < core_end_edge;
+  endfunction
+
+  // Keep the registers as they were before the core reset took effect
+  always @(posedge clk) begin
+    if (!core_reset_acting()) begin
+      for (int r = 0; r < 4; r++) begin
+        registers_before_reset[r] = register_model(r);
+      end
+    end
+  end
+
+  // Check every read reply that leaves the unit while its core is in reset. Only a read that the
+  // core performed before the reset can be answered then, and it carries the value that it read.
+  always @(negedge ring_clk) begin
+    logic [31:0] expected;
+    if (u_ring.replies_received != replies_seen) begin
+      replies_seen = u_ring.replies_received;
+      if (u_ring.access_kind == 2'd0 && core_reset_acting()) begin
+        expected = u_ring.access_register < 4 ? registers_before_reset[u_ring.access_register] : 32'd0;
+        read_replies_in_core_reset = read_replies_in_core_reset + 1;
+        if (u_ring.access_reply_data != expected) begin
+          fail($sformatf("cycle %0d: read of register %0d replied %h during a core reset, expected %h from before it",
+                         cycle, u_ring.access_register, u_ring.access_reply_data, expected));
+        end
+      end
+    end
+  end
+
+  // Core reset in each core cycle of a read of TABLE_BASE_LO, at the minimum length, and at a
+  // length that outlasts the reply over the first half of the read, in which the ring side
+  // captures the read data
+  task automatic read_reset_sweep();
+    logic [31:0] reply;
+    logic replied;
+    longint sent_cycle;
+    int read_cycles;
+    int lengths [2];
+    int last_offset;
+    int kept;
+    int cleared;
+    longint in_reset_before;
+
+    // Measure one read from its last byte to its reply
+    ring_write(REGISTER_TABLE_BASE_LO, HELD_READ_VALUE);
+    fork
+      ring_check(REGISTER_TABLE_BASE_LO);
+      begin
+        wait (u_ring.access_sent_edge != 0 && u_ring.ring_edge == u_ring.access_sent_edge);
+        sent_cycle = cycle;
+      end
+    join
+    read_cycles = int'(cycle - sent_cycle);
+    $display("read reset sweep: a read replies %0d core cycles after its last byte", read_cycles);
+
+    lengths = '{CORE_RESET_CYCLES, LONG_CORE_RESET_CYCLES};
+    foreach (lengths[l]) begin
+      kept = 0;
+      cleared = 0;
+      in_reset_before = read_replies_in_core_reset;
+      last_offset = lengths[l] == LONG_CORE_RESET_CYCLES ? read_cycles / 2 : read_cycles;
+      for (int offset = 0; offset <= last_offset; offset++) begin
+        ring_write(REGISTER_TABLE_BASE_LO, HELD_READ_VALUE);
+        fork
+          u_ring.access(2'd0, 6'(REGISTER_TABLE_BASE_LO), 8'd0, 32'd0, reply, replied);
+          begin
+            wait (u_ring.access_sent_edge != 0 && u_ring.ring_edge == u_ring.access_sent_edge);
+            wait_cycles(offset);
+            pulse_core_reset(lengths[l], random_offset());
+          end
+        join
+        if (!replied) begin
+          fail($sformatf("cycle %0d: read with a core reset %0d cycles after its last byte got no reply", cycle,
+                         offset));
+        end else if (reply == HELD_READ_VALUE) begin
+          kept = kept + 1;
+        end else if (reply == 32'd0) begin
+          cleared = cleared + 1;
+        end else begin
+          fail($sformatf("cycle %0d: read with a core reset %0d cycles after its last byte replied %h, expected %h or 0",
+                         cycle, offset, reply, HELD_READ_VALUE));
+        end
+      end
+      $display("read reset sweep: %0d-cycle core reset at %0d offsets, %0d replies carried %h and %0d carried 0, %0d came during the reset",
+               lengths[l], last_offset + 1, kept, HELD_READ_VALUE, cleared, read_replies_in_core_reset - in_reset_before);
+      if (kept == 0 || cleared == 0) begin
+        fail($sformatf("cycle %0d: the %0d-cycle sweep did not reach both sides of the read", cycle, lengths[l]));
+      end
+      if (lengths[l] == LONG_CORE_RESET_CYCLES && read_replies_in_core_reset == in_reset_before) begin
+        fail($sformatf("cycle %0d: no read was answered during a %0d-cycle core reset", cycle, lengths[l]));
+      end
+    end
   endtask
 
   // Main
