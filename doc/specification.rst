@@ -347,8 +347,9 @@ the core side sees it through a two-flop synchroniser, performs the access,
 holds the read data and raises its acknowledge; the ring side sees that
 through its own synchroniser, captures the read data and drops its request;
 the core drops its acknowledge; the ring side sees it low, sends the reply,
-and is idle. The idle state of both sides is their reset state. The core side
-ignores a request while the ring domain is in reset, which it learns through
+and is idle. The ring reset returns both sides to idle. A core reset alone
+leaves the core side's acknowledge and read data as they are, so that the
+handshake of an access in flight completes. The core side ignores a request while the ring domain is in reset, which it learns through
 a synchroniser of ``ring_rst_n``. A ``ring_rst_n`` pulse of 4 ring cycles (20
 core cycles) is long enough for the core side to see the request fall and to
 drop its acknowledge, so that after either reset alone an access is
