@@ -2034,6 +2034,98 @@ module geyser_vfu_tb;
     check_status_and_clear(0);
   endtask
 
+  // Packets that meet a reply on the ring, from a master that breaks its one-access rule
+  task automatic run_ring_framing();
+    logic [31:0] reply;
+    logic replied;
+    longint first_edge;
+    longint reply_edge;
+    longint latency;
+    longint latency_min;
+    longint latency_max;
+    int outcome;
+    int forward;
+    int forwarded;
+    int forwarded_close;
+    int dropped;
+
+    // Learn the forwarding delay and the reply's latency
+    u_ring.access(2'd0, 6'd9, 8'd1, 32'd0, reply, replied);
+    latency_min = NEVER;
+    latency_max = 0;
+    for (int i = 0; i < 6; i++) begin
+      ring_check(REGISTER_CONTROL);
+      latency = u_ring.reply_first_edge - u_ring.access_sent_edge;
+      latency_min = (latency < latency_min) ? latency : latency_min;
+      latency_max = (latency > latency_max) ? latency : latency_max;
+    end
+    $display("ring framing: replies are sampled %0d to %0d ring cycles after the request's byte 5", latency_min,
+             latency_max);
+
+    // Two packets for other units one idle cycle apart are both forwarded
+    fork
+      u_ring.access(2'd1, 6'd7, 8'd3, 32'h0BAD_F00D, reply, replied);
+      u_ring.send_beside(2'd0, 6'd8, 8'd1, 32'd0, 1'b0, 2, u_ring.FORWARD_ALWAYS, first_edge, outcome);
+    join
+    $display("ring framing: two packets one idle cycle apart were checked on ring_out");
+
+    // Byte 0 sampled with reply bytes 1 to 5 on ring_out, and at the edge after
+    for (int offset = 1; offset <= 6; offset++) begin
+      forward = (offset <= 5) ? u_ring.FORWARD_NEVER : u_ring.FORWARD_ALWAYS;
+      fork
+        ring_check(REGISTER_CONTROL);
+        u_ring.send_beside(2'd0, 6'd5, 8'd1, 32'h0, 1'b1, offset, forward, first_edge, outcome);
+      join
+      if (offset <= 5) begin
+        fork
+          ring_check(REGISTER_CONTROL);
+          u_ring.send_beside(2'd1, 6'(REGISTER_TABLE_BASE_LO), 8'd0, 32'hA5A5_5A40, 1'b1, offset,
+                             u_ring.FORWARD_NEVER, first_edge, outcome);
+        join
+        ring_check(REGISTER_TABLE_BASE_LO);
+      end
+      $display("ring framing: checked packets sampled %0d ring cycles after the reply's byte 0", offset);
+    end
+
+    // Byte 0 sampled at each edge from just after a request until the edge after its reply. The
+    // sweep ends there because the master gives up a packet not sent by the end of the access.
+    forwarded = 0;
+    forwarded_close = 0;
+    dropped = 0;
+    for (int offset = 2; offset <= int'(latency_min) + 6; offset++) begin
+      fork
+        ring_check(REGISTER_CONTROL);
+        u_ring.send_beside(2'd0, 6'd5, 8'd2, 32'h0, 1'b0, offset, u_ring.FORWARD_FREE, first_edge, outcome);
+      join
+      reply_edge = u_ring.reply_first_edge;
+      if (outcome == u_ring.OUTCOME_FORWARDED && first_edge >= reply_edge && first_edge <= reply_edge + 5) begin
+        fail($sformatf("ring edge %0d: a packet sampled during a reply was forwarded (reply byte 0 at ring edge %0d)",
+                       first_edge, reply_edge));
+      end
+      if (outcome != u_ring.OUTCOME_FORWARDED && first_edge > reply_edge + 5) begin
+        fail($sformatf("ring edge %0d: a packet sampled after a reply was not forwarded (reply byte 0 at ring edge %0d)",
+                       first_edge, reply_edge));
+      end
+      if (outcome == u_ring.OUTCOME_FORWARDED && first_edge < reply_edge) begin
+        forwarded = forwarded + 1;
+        if (reply_edge - first_edge <= 10) begin
+          forwarded_close = forwarded_close + 1;
+        end
+      end else if (outcome != u_ring.OUTCOME_FORWARDED) begin
+        dropped = dropped + 1;
+      end
+    end
+    $display("ring framing: %0d packets forwarded ahead of a reply (%0d right ahead of it), %0d dropped", forwarded,
+             forwarded_close, dropped);
+    if (forwarded_close == 0) begin
+      fail("ring framing: no packet was forwarded right ahead of a reply");
+    end
+
+    // The ring still carries ordinary traffic
+    u_ring.access(2'd1, 6'd3, 8'd4, $urandom(), reply, replied);
+    ring_check(REGISTER_TABLE_BASE_LO);
+  endtask
+
   // Every tag-array entry under two descriptor indices whose tags are complements, so that each
   // tag bit is stored and compared at both values, and then again after an invalidate. The
   // fetches have no active lane, so only their fills reach the L1.
@@ -2450,7 +2542,10 @@ module geyser_vfu_tb;
       "random_hold": run_random(1'b1);
       "streams": run_streams();
       "errors": run_errors();
-      "ring": run_ring();
+      "ring": begin
+        run_ring();
+        run_ring_framing();
+      end
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "both_resets": run_both_resets();

@@ -43,6 +43,7 @@ module vfu_ring_master (
   typedef struct {
     longint     sampled_edge;
     logic [7:0] data;
+    logic       optional;
   } forward_t;
 
   localparam int FORWARD_DELAY_LIMIT = 4;
@@ -53,6 +54,25 @@ module vfu_ring_master (
   // Packet assembly on ring_out
   logic [7:0] packet [6];
   int packet_length;
+  longint packet_first_edge;
+  longint reply_first_edge;
+  int out_valid_run;
+
+  // A packet sent beside an access at a chosen edge, by a master that breaks its one-access rule
+  localparam int FORWARD_NEVER = 0;
+  localparam int FORWARD_FREE = 1;
+  localparam int FORWARD_ALWAYS = 2;
+
+  localparam int OUTCOME_PENDING = 0;
+  localparam int OUTCOME_FORWARDED = 1;
+  localparam int OUTCOME_DROPPED = 2;
+
+  longint transmit_edge;
+  logic transmit_after_reply;
+  int transmit_reply_offset;
+  int transmit_copy;
+  longint transmit_first_edge;
+  int optional_outcome;
 
   longint replies_received;
   longint packets_forwarded;
@@ -77,6 +97,15 @@ module vfu_ring_master (
     access_reply_data = 0;
     access_sent_edge = 0;
     packet_length = 0;
+    packet_first_edge = 0;
+    reply_first_edge = 0;
+    out_valid_run = 0;
+    transmit_edge = 0;
+    transmit_after_reply = 1'b0;
+    transmit_reply_offset = 0;
+    transmit_copy = FORWARD_NEVER;
+    transmit_first_edge = 0;
+    optional_outcome = OUTCOME_PENDING;
     replies_received = 0;
     packets_forwarded = 0;
     forward_delay = 0;
@@ -103,6 +132,7 @@ module vfu_ring_master (
       fail($sformatf("ring edge %0d: write reply carries data %h, expected zero", ring_edge, data));
     end
     access_reply_data = data;
+    reply_first_edge = packet_first_edge;
     access_replied = 1'b1;
     access_done = 1'b1;
     replies_received = replies_received + 1;
@@ -140,6 +170,13 @@ module vfu_ring_master (
       fail($sformatf("ring edge %0d: ring_out_valid high while the ring is in reset", ring_edge));
     end
 
+    // Check the idle cycle between packets on ring_out
+    out_valid_run = ring_out_valid ? out_valid_run + 1 : 0;
+    if (reset_has_acted && out_valid_run == 7) begin
+      fail($sformatf("ring edge %0d: ring_out_valid high for 7 cycles, with no idle cycle between two packets",
+                     ring_edge));
+    end
+
     // Check what comes out of the unit
     if (reset_has_acted && ring_rst_n && ring_edge >= reset_end_edge) begin
       if (forward_delay == 0 && expected_forward.size() > 0 && ring_out_valid
@@ -151,6 +188,22 @@ module vfu_ring_master (
           && ring_edge > expected_forward[0].sampled_edge + longint'(FORWARD_DELAY_LIMIT)) begin
         fail($sformatf("ring edge %0d: packet not forwarded within %0d ring cycles", ring_edge, FORWARD_DELAY_LIMIT));
         expected_forward.delete();
+      end
+
+      // Settle a packet that may be forwarded or dropped at its byte 0
+      if (expected_forward.size() > 0 && expected_forward[0].optional && forward_delay != 0
+          && ring_edge == expected_forward[0].sampled_edge + longint'(forward_delay)) begin
+        if (ring_out_valid && ring_out_data == expected_forward[0].data && packet_length == 0) begin
+          foreach (expected_forward[i]) begin
+            expected_forward[i].optional = 1'b0;
+          end
+          transmit_copy = FORWARD_ALWAYS;
+          optional_outcome = OUTCOME_FORWARDED;
+        end else begin
+          expected_forward.delete();
+          transmit_copy = FORWARD_NEVER;
+          optional_outcome = OUTCOME_DROPPED;
+        end
       end
       if (expected_forward.size() > 0 && forward_delay != 0
           && ring_edge == expected_forward[0].sampled_edge + longint'(forward_delay)) begin
@@ -167,6 +220,13 @@ module vfu_ring_master (
           packets_forwarded = packets_forwarded + 1;
         end
       end else if (ring_out_valid) begin
+        if (packet_length == 0) begin
+          packet_first_edge = ring_edge;
+          if (transmit_after_reply && access_busy && access_for_unit && !access_done) begin
+            transmit_edge = ring_edge + longint'(transmit_reply_offset);
+            transmit_after_reply = 1'b0;
+          end
+        end
         packet[packet_length] = ring_out_data;
         packet_length = packet_length + 1;
         if (packet_length == 6) begin
@@ -198,11 +258,13 @@ module vfu_ring_master (
     end else if (transmit_active) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= transmit_bytes[transmit_position];
-      if (!access_for_unit && transmit_expected) begin
+      if (transmit_copy != FORWARD_NEVER || (!access_for_unit && transmit_expected)) begin
         if (transmit_position == 1 && transmit_bytes[0][7:6] < 2) begin
-          expected_forward.push_back('{sampled_edge: ring_edge + 1, data: transmit_bytes[1] - 8'd1});
+          expected_forward.push_back('{sampled_edge: ring_edge + 1, data: transmit_bytes[1] - 8'd1,
+                                       optional: transmit_copy == FORWARD_FREE});
         end else begin
-          expected_forward.push_back('{sampled_edge: ring_edge + 1, data: transmit_bytes[transmit_position]});
+          expected_forward.push_back('{sampled_edge: ring_edge + 1, data: transmit_bytes[transmit_position],
+                                       optional: transmit_copy == FORWARD_FREE});
         end
       end
       transmit_position = transmit_position + 1;
@@ -213,17 +275,27 @@ module vfu_ring_master (
         end
       end
       idle_edges = 0;
-    end else if (transmit_requested && idle_edges >= 1 && reset_has_acted && ring_edge + 1 >= reset_end_edge) begin
+    end else if (transmit_requested && idle_edges >= 1 && reset_has_acted && ring_edge + 1 >= reset_end_edge
+                 && !transmit_after_reply && (transmit_edge == 0 || ring_edge + 1 == transmit_edge)) begin
       transmit_requested = 1'b0;
       transmit_active = 1'b1;
+      transmit_edge = 0;
+      transmit_first_edge = ring_edge + 1;
       ring_in_valid <= 1'b1;
       ring_in_data <= transmit_bytes[0];
-      if (!access_for_unit && transmit_expected) begin
-        expected_forward.push_back('{sampled_edge: ring_edge + 1, data: transmit_bytes[0]});
+      if (transmit_copy != FORWARD_NEVER || (!access_for_unit && transmit_expected)) begin
+        expected_forward.push_back('{sampled_edge: ring_edge + 1, data: transmit_bytes[0],
+                                     optional: transmit_copy == FORWARD_FREE});
       end
       transmit_position = 1;
       idle_edges = 0;
     end else begin
+      if (transmit_requested && transmit_edge != 0 && ring_edge + 1 >= transmit_edge) begin
+        fail($sformatf("ring edge %0d: the packet to be sampled at ring edge %0d could not be sent", ring_edge,
+                       transmit_edge));
+        transmit_requested = 1'b0;
+        transmit_edge = 0;
+      end
       ring_in_valid <= 1'b0;
       ring_in_data <= 8'($urandom());
       idle_edges = idle_edges + 1;
@@ -290,6 +362,56 @@ module vfu_ring_master (
     while (transmit_requested || transmit_active) begin
       @(posedge ring_clk);
     end
+  endtask
+
+  // A packet sent beside an access. The unit samples its byte 0 offset edges after the reply's
+  // byte 0 is sampled back here (after_reply), or else offset edges after the unit sampled the
+  // request's byte 5. forward says whether the packet must be dropped, may be forwarded or must
+  // be forwarded, and outcome tells which happened to one that may be forwarded.
+  task automatic send_beside(input logic [1:0] kind, input logic [5:0] register_number, input logic [7:0] hops,
+                             input logic [31:0] data, input logic after_reply, input int offset, input int forward,
+                             output longint first_edge, output int outcome);
+    @(posedge ring_clk);
+    while (!access_done && (!access_busy || access_sent_edge == 0)) begin
+      @(posedge ring_clk);
+    end
+    first_edge = 0;
+    outcome = OUTCOME_PENDING;
+    if (access_done || forward_delay == 0) begin
+      fail($sformatf("ring edge %0d: no access in flight with a known forwarding delay to send a packet beside",
+                     ring_edge));
+      return;
+    end
+    transmit_expected = 1'b0;
+    transmit_copy = forward;
+    optional_outcome = OUTCOME_PENDING;
+    transmit_bytes[0] = {kind, register_number};
+    transmit_bytes[1] = hops;
+    transmit_bytes[2] = data[7:0];
+    transmit_bytes[3] = data[15:8];
+    transmit_bytes[4] = data[23:16];
+    transmit_bytes[5] = data[31:24];
+    if (after_reply) begin
+      transmit_reply_offset = offset;
+      transmit_after_reply = 1'b1;
+    end else begin
+      transmit_edge = access_sent_edge + longint'(offset);
+    end
+    transmit_requested = 1'b1;
+    while (transmit_requested || transmit_active) begin
+      @(posedge ring_clk);
+      if (transmit_after_reply && access_done) begin
+        fail($sformatf("ring edge %0d: the access ended before its reply was seen", ring_edge));
+        transmit_after_reply = 1'b0;
+        transmit_requested = 1'b0;
+      end
+    end
+    first_edge = transmit_first_edge;
+    transmit_copy = FORWARD_NEVER;
+
+    // Wait for the forwarded copy, whose bytes are checked as they come
+    repeat (forward_delay + 8) @(posedge ring_clk);
+    outcome = optional_outcome;
   endtask
 
 endmodule
