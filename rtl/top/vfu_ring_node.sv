@@ -20,6 +20,7 @@ module vfu_ring_node (
   logic        in_valid;
   logic [7:0]  in_data;
   logic [2:0]  in_index;
+  logic        reply_at_sample;
 
   logic        packet_forward;
   logic        packet_request;
@@ -27,11 +28,13 @@ module vfu_ring_node (
   logic        pending;
   logic        reply_ready;
   logic        sending;
+  logic        reply_out;
   logic [2:0]  reply_index;
   logic [31:0] reply_data;
 
   logic        first_byte;
   logic        addressed;
+  logic        replying;
   logic        busy;
   logic        forward_now;
   logic        take_now;
@@ -48,10 +51,12 @@ module vfu_ring_node (
       in_valid <= 1'b0;
       in_data <= '0;
       in_index <= '0;
+      reply_at_sample <= 1'b0;
     end else begin
       gap_seen <= gap_seen | !ring_in_valid;
       in_valid <= ring_in_valid & gap_seen;
       in_data <= ring_in_data;
+      reply_at_sample <= reply_out;
       if (!in_valid) begin
         in_index <= '0;
       end else if (in_index != 3'd7) begin
@@ -64,11 +69,16 @@ module vfu_ring_node (
   // hops 0 is for this unit.
   assign first_byte = in_valid & (in_index == 3'd0);
   assign addressed = !in_data[7] & ring_in_valid & (ring_in_data == 8'd0);
-  assign busy = taking | pending | reply_ready | sending;
+
+  // Drop a packet if ring_out held a reply byte when its byte 0 was sampled,
+  // or holds one now. The decision is made an edge after that sample, so both
+  // terms are needed to cover every byte of the reply.
+  assign replying = reply_out | reply_at_sample;
+  assign busy = taking | pending | reply_ready | replying;
 
   // A packet that arrives while a reply goes out is dropped, and so is a
   // request for this unit before its previous reply has gone
-  assign forward_now = first_byte ? (!sending & !addressed) : (in_valid & packet_forward);
+  assign forward_now = first_byte ? (!replying & !addressed) : (in_valid & packet_forward);
   assign take_now = first_byte ? (addressed & !busy) : (in_valid & taking);
 
   always_ff @(posedge ring_clk) begin
@@ -76,7 +86,7 @@ module vfu_ring_node (
       packet_forward <= 1'b0;
       packet_request <= 1'b0;
     end else if (first_byte) begin
-      packet_forward <= !sending & !addressed;
+      packet_forward <= !replying & !addressed;
       packet_request <= !in_data[7];
     end
   end
@@ -119,8 +129,9 @@ module vfu_ring_node (
     end
   end
 
-  // Send the reply once the handshake is idle and no packet is passing
-  assign start_send = reply_ready & !sending & !in_valid;
+  // Send the reply once the handshake is idle, no packet is passing and
+  // ring_out has been idle for a cycle, so a forwarded packet keeps its gap
+  assign start_send = reply_ready & !in_valid & !ring_out_valid;
   assign send_index = sending ? reply_index : 3'd0;
 
   assign reply_bytes = {reply_data, 8'd0, 1'b1, start_write, start_register};
@@ -155,15 +166,19 @@ module vfu_ring_node (
     if (ring_reset) begin
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;
+      reply_out <= 1'b0;
     end else if (forward_now) begin
       ring_out_valid <= 1'b1;
       ring_out_data <= (packet_request && in_index == 3'd1) ? in_data - 8'd1 : in_data;
+      reply_out <= 1'b0;
     end else if (start_send || sending) begin
       ring_out_valid <= 1'b1;
       ring_out_data <= reply_byte;
+      reply_out <= 1'b1;
     end else begin
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;
+      reply_out <= 1'b0;
     end
   end
 
