@@ -63,6 +63,7 @@ module geyser_vfu_tb;
   logic          l1_late_enable;
   logic [7:0]    l1_late_tag;
   logic          l1_stray_fill;
+  int            l1_credit_delay;
   logic [1:0]    l1_beat_kind;
   int            l1_credits_held;
   int            l1_owed_count;
@@ -125,6 +126,7 @@ module geyser_vfu_tb;
     .late_enable       (l1_late_enable),
     .late_tag          (l1_late_tag),
     .stray_fill        (l1_stray_fill),
+    .credit_delay      (l1_credit_delay),
     .beat_kind         (l1_beat_kind),
     .credits_held      (l1_credits_held),
     .owed_count        (l1_owed_count),
@@ -1039,6 +1041,8 @@ module geyser_vfu_tb;
   // never held back and every fetch is judged; at M = 2 the merge frees a tag every two cycles,
   // and only the first fetches are sure never to wait for one.
   localparam int WORKLOAD_JUDGED = (vfu_pkg::MERGE_WIDTH == 4) ? WORKLOAD_FETCHES : 16;
+  // The stream runs once for each credit-to-beat delay of the L1, and the worst figure counts
+  localparam int WORKLOAD_DELAYS = 3;
 
   task automatic run_workload();
     logic [47:0] table_base;
@@ -1046,44 +1050,57 @@ module geyser_vfu_tb;
     real stream_end_ns;
     int first_id;
     real measured;
+    real worst;
     real allowed;
     table_base = 48'h0000_0004_0000;
     write_descriptor(table_base, 3, vec4_descriptor(48'h0000_1000_0000));
     configure(table_base);
     set_l1(WORKLOAD_LATENCY, WORKLOAD_LATENCY, 100, 1'b0);
     op_gap_percent = 0;
-    first_id = next_fetch_id;
+    allowed = 32.0 / real'(vfu_pkg::MERGE_WIDTH);
+    worst = 0.0;
     stream_start_ns = $realtime;
     issue_checking = 1'b1;
-    vec4_stream(3, WORKLOAD_FETCHES, 32'd0);
-    wait_idle(5000);
+
+    // Stream at each credit-to-beat delay
+    for (int delay = 1; delay <= WORKLOAD_DELAYS; delay++) begin
+      l1_credit_delay = delay;
+      first_id = next_fetch_id;
+      vec4_stream(3, WORKLOAD_FETCHES, 32'(WORKLOAD_FETCHES * 32 * (delay - 1)));
+      wait_idle(5000);
+      measured = cycles_per_fetch(first_id + WORKLOAD_FETCHES / 4, first_id + 3 * WORKLOAD_FETCHES / 4);
+      $display("workload: %0d vec4 FP32 fetches at L1 latency %0d, credit used at edge n + %0d, %.2f cycles per fetch",
+               WORKLOAD_FETCHES, WORKLOAD_LATENCY, delay, measured);
+      if (measured <= 0.0 || measured > allowed) begin
+        fail($sformatf("workload: %.2f cycles per vec4 fetch with the credit used at edge n + %0d, expected %.0f at merge width %0d",
+                       measured, delay, allowed, vfu_pkg::MERGE_WIDTH));
+      end
+      if (measured > worst) begin
+        worst = measured;
+      end
+    end
+    l1_credit_delay = 1;
     issue_checking = 1'b0;
     stream_end_ns = $realtime;
+
     $display("workload: %0d fetches issued their requests back to back, %0d left out where tags could run short",
              issue_fetches_checked, issue_fetches_excluded);
-    if (issue_fetches_checked + issue_fetches_excluded != longint'(WORKLOAD_FETCHES)
-        || issue_fetches_checked < longint'(WORKLOAD_JUDGED)) begin
+    if (issue_fetches_checked + issue_fetches_excluded != longint'(WORKLOAD_DELAYS * WORKLOAD_FETCHES)
+        || issue_fetches_checked < longint'(WORKLOAD_DELAYS * WORKLOAD_JUDGED)) begin
       fail($sformatf("workload: %0d of %0d fetches judged for back-to-back issue and %0d left out, expected %0d judged at least",
-                     issue_fetches_checked, WORKLOAD_FETCHES, issue_fetches_excluded, WORKLOAD_JUDGED));
+                     issue_fetches_checked, WORKLOAD_DELAYS * WORKLOAD_FETCHES, issue_fetches_excluded,
+                     WORKLOAD_DELAYS * WORKLOAD_JUDGED));
     end
 
-    measured = cycles_per_fetch(first_id + WORKLOAD_FETCHES / 4, first_id + 3 * WORKLOAD_FETCHES / 4);
-    allowed = 32.0 / real'(vfu_pkg::MERGE_WIDTH);
-    $display("workload: %0d vec4 FP32 fetches at L1 latency %0d, %.2f cycles per fetch", WORKLOAD_FETCHES,
-             WORKLOAD_LATENCY, measured);
-    if (measured == real'(int'(measured))) begin
-      $display("FIGURE vec4_cycles %0d", int'(measured));
+    if (worst == real'(int'(worst))) begin
+      $display("FIGURE vec4_cycles %0d", int'(worst));
     end else begin
-      $display("FIGURE vec4_cycles %.3f", measured);
+      $display("FIGURE vec4_cycles %.3f", worst);
     end
     $display("FIGURE merge_width %0d", vfu_pkg::MERGE_WIDTH);
     $display("FIGURE return_latency %0d", return_latency_max);
     $display("FIGURE workload_start_ns %.1f", stream_start_ns);
     $display("FIGURE workload_end_ns %.1f", stream_end_ns);
-    if (measured <= 0.0 || measured > allowed) begin
-      fail($sformatf("workload: %.2f cycles per vec4 fetch, expected %.0f at merge width %0d", measured, allowed,
-                     vfu_pkg::MERGE_WIDTH));
-    end
     check_status_and_clear(0);
   endtask
 
@@ -2417,6 +2434,7 @@ module geyser_vfu_tb;
     l1_late_enable = 1'b0;
     l1_late_tag = 0;
     l1_stray_fill = 1'b0;
+    l1_credit_delay = 1;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";

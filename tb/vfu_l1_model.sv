@@ -25,6 +25,7 @@ module vfu_l1_model (
   input  logic         late_enable,
   input  logic [7:0]   late_tag,
   input  logic         stray_fill,
+  input  int           credit_delay,
 
   output logic [1:0]   beat_kind,
   output int           credits_held,
@@ -51,6 +52,7 @@ module vfu_l1_model (
   } owed_beat_t;
 
   owed_beat_t owed [$];
+  longint credit_ready [$];
   longint edge_count;
   longint last_ready_edge;
   logic [7:0] last_data_tag;
@@ -70,6 +72,7 @@ module vfu_l1_model (
 
   initial begin
     owed.delete();
+    credit_ready.delete();
     edge_count = 0;
     last_ready_edge = 0;
     last_data_tag = 0;
@@ -107,6 +110,11 @@ module vfu_l1_model (
     return $urandom_range(99) < percent;
   endfunction
 
+  // A credit sampled at edge n is used by a beat sampled at edge n + credit_delay at the earliest
+  function automatic logic credit_usable();
+    return credit_ready.size() > 0 && credit_ready[0] <= edge_count + 1;
+  endfunction
+
   function automatic logic tag_owed(logic [7:0] tag);
     foreach (owed[i]) begin
       if (owed[i].tag == tag) begin
@@ -129,6 +137,7 @@ module vfu_l1_model (
     if (!rst_n) begin
       // Discard credits and owed beats, as the reset contract asks
       owed.delete();
+      credit_ready.delete();
       credits_held = 0;
       beat_pending <= 1'b0;
       duplicate_waiting = 1'b0;
@@ -155,6 +164,7 @@ module vfu_l1_model (
 
       // Count a credit
       if (l1rsp_credit) begin
+        credit_ready.push_back(edge_count + longint'((credit_delay < 1) ? 1 : credit_delay));
         credits_held = credits_held + 1;
         credits_granted = credits_granted + 1;
         granted = 1'b1;
@@ -199,19 +209,19 @@ module vfu_l1_model (
         stray_fill_sent = 1'b0;
       end
       // One stray fill beat for entry 127 on request, even while beats are held
-      if (stray_fill && !stray_fill_sent && credits_held > 0) begin
+      if (stray_fill && !stray_fill_sent && credit_usable()) begin
         send = 1'b1;
         kind_pending = KIND_STRAY;
         tag_pending = 8'hFF;
         address_pending = {16'($urandom()), $urandom() & 32'hFFFF_FFC0};
         strays = strays + 1;
         stray_fill_sent = 1'b1;
-      end else if (late_enable && !late_done && credits_held > 0 && !holding && !hold_all && owed.size() > 0
+      end else if (late_enable && !late_done && credit_usable() && !holding && !hold_all && owed.size() > 0
           && owed[0].tag == late_tag && owed[0].ready_edge <= edge_count + 1) begin
         late_done = 1'b1;
         late_done_tag = late_tag;
         $display("L1: beat for tag %h held one cycle beyond its earliest edge", late_tag);
-      end else if (credits_held > 0 && !holding && !hold_all) begin
+      end else if (credit_usable() && !holding && !hold_all) begin
         if (duplicate_waiting) begin
           send = 1'b1;
           kind_pending = KIND_DUPLICATE;
@@ -250,6 +260,7 @@ module vfu_l1_model (
       end
 
       if (send) begin
+        void'(credit_ready.pop_front());
         credits_held = credits_held - 1;
         beats_sent = beats_sent + 1;
         beat_pending <= 1'b1;
