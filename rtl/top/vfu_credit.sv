@@ -176,22 +176,45 @@ module vfu_credit
 
   // At M = 2 each data beat holds the merge for two cycles, so in the worst
   // train a beat can find the merge busy. A credit is granted only if its
-  // beat then merges at most one cycle after arrival, which it does from the
-  // queue while the next beat is written to the other bank. The delay is
-  // found from the merge state and the beats still owed, and a fetch that the
-  // beat ends books the port from its second merge cycle onwards.
+  // beat then merges at most two cycles after arrival, from the queue while
+  // the beats around it are written to the other bank. The delay is found
+  // from the merge state and the credits still owed. The new beat is sampled
+  // three edges after this cycle at the earliest, because the L1 sees the
+  // credit one edge after it is registered. A fetch that the beat ends books
+  // the port from its second merge cycle onwards.
   if (MERGE_WIDTH == 4) begin : g_whole_merge
     assign merge_busy = 1'b0;
     assign merge_pass = 1'b1;
     assign granted_backlog = aged_backlog;
   end else begin : g_half_merge
-    logic       delayed;
+    logic [7:0] behind;
+    logic [2:0] start;
+    logic [1:0] delay;
     logic [6:0] floor;
 
+    // Count the credits owed behind the input register. A stray beat there
+    // still leaves its credit owed, because the deficit grants it again.
+    assign behind = owed - {7'b0, consumed & !stray};
+
+    // Find the cycles until the merge is free
+    assign start = {2'b0, merge_second} + {merge_queued, 1'b0} + {beat_valid, 1'b0};
+
+    // Delay the new beat behind the owed ones
+    always_comb begin
+      if (behind == 8'd0) begin
+        merge_pass = 1'b1;
+        delay = (start > 3'd3) ? 2'(start - 3'd3) : 2'd0;
+      end else if (behind == 8'd1) begin
+        merge_pass = start <= 3'd3;
+        delay = (start == 3'd3) ? 2'd2 : 2'd1;
+      end else begin
+        merge_pass = (behind == 8'd2) & (start <= 3'd1);
+        delay = 2'd2;
+      end
+    end
+
     assign merge_busy = merge_second | merge_queued;
-    assign merge_pass = held_any ? ((owed == 8'd1) & !received & !merge_queued) : !(merge_queued & beat_valid);
-    assign delayed = held_any | (merge_second & (merge_queued | beat_valid));
-    assign floor = delayed ? 7'd2 : 7'd1;
+    assign floor = {5'b0, delay} + 7'd1;
     assign granted_backlog = (record_books && (aged_backlog < floor)) ? floor : aged_backlog;
   end
 
