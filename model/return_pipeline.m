@@ -86,6 +86,9 @@ var
   half_pending: boolean;
   half_entry: entry_t;
 
+  -- the beat at the read pointer has already waited a cycle in the queue
+  queue_late: boolean;
+
   -- writeback bookings
   book_entry: entry_t;
   book_pending: entries_t;
@@ -104,7 +107,8 @@ var
   fill_sent: boolean;
   fill_return_ahead: tags_t;
 
-  -- L1
+  -- L1, and the credit register that it samples at the next edge
+  credit_wire: boolean;
   l1_credits: owed_t;
   l1_next: tag_t;
   l1_owed: tags_t;
@@ -137,7 +141,7 @@ begin
   return (e + 1) % ENTRIES;
 end;
 
-function age(x: figure_t; gap: 0..2): figure_t;
+function age(x: figure_t; gap: 0..3): figure_t;
 begin
   if x > gap then
     return x - gap;
@@ -348,7 +352,8 @@ var
   queued: boolean;
   data_in: boolean;
   merge_pass: boolean;
-  delayed: boolean;
+  start: figure_t;
+  delay: figure_t;
   floor: figure_t;
   second: boolean;
 begin
@@ -358,7 +363,7 @@ begin
   second := half_pending;
   for t: tag_t do
     if slots[t].present then
-      assert HALVES = 2 & t = read_pointer & !second "beat waits in the queue";
+      assert HALVES = 2 & t = read_pointer "beat waits in the queue";
     end;
   end;
 
@@ -380,23 +385,34 @@ begin
     aged_wait[q] := age(base_wait[q], gap);
   end;
 
-  -- merge delay of the new beat in the worst train, at M = 2 at most one cycle
+  -- merge delay of the new beat in the worst train, at M = 2 at most two cycles
   if HALVES = 1 then
     merge_pass := true;
     floor := 0;
   else
-    if owed > 0 then
-      merge_pass := owed = 1 & !beat.valid & !queued;
-      delayed := true;
-    else
-      merge_pass := !(queued & data_in);
-      delayed := second & (queued | data_in);
+    start := 0;
+    if second then
+      start := start + 1;
     end;
-    if delayed then
-      floor := 2;
-    else
-      floor := 1;
+    if queued then
+      start := start + 2;
     end;
+    if data_in then
+      start := start + 2;
+    end;
+    -- the new beat arrives three edges on at the earliest, right after the owed ones
+    if owed = 0 then
+      delay := age(start, 3);
+    elsif owed = 1 & start < 2 then
+      delay := 1;
+    else
+      delay := age(start, 1) + owed;
+      if owed = 1 then
+        delay := delay - 1;
+      end;
+    end;
+    merge_pass := delay <= 2;
+    floor := delay + 1;
   end;
 
   -- decide the credit for the oldest record
@@ -471,7 +487,8 @@ begin
       read := true;
     end;
   end;
-  assert !queued | read "queued beat not merged in the cycle after its arrival";
+  assert !queued | read | !queue_late "queued beat not merged within two cycles of its arrival";
+  queue_late := queued & !read;
   if write then
     slots[k].present := true;
   end;
@@ -567,10 +584,18 @@ begin
     pure := false;
   end;
 
-  -- credit registered at the next edge
+  -- credit registered at the next edge. The L1 takes it one edge later, which the merge test
+  -- at M = 2 counts on. At M = 4 the L1 takes it at once, which only adds trains.
+  if HALVES = 2 then
+    if credit_wire then
+      l1_credits := l1_credits + 1;
+    end;
+    credit_wire := grant;
+  elsif grant then
+    l1_credits := l1_credits + 1;
+  end;
   if grant then
     owed := owed + 1;
-    l1_credits := l1_credits + 1;
   end;
 
   -- drop the predicted figures while nothing is in flight
@@ -603,6 +628,7 @@ begin
   read_pointer := 0;
   half_pending := false;
   undefine half_entry;
+  queue_late := false;
   for q: parity_t do
     undefine staging[q];
     buffer_left[q] := 0;
@@ -623,6 +649,7 @@ begin
   fill_issued := false;
   fill_sent := false;
   fill_return_ahead := 0;
+  credit_wire := false;
   l1_credits := 0;
   l1_next := 0;
   l1_owed := 0;
@@ -671,8 +698,8 @@ ruleset send: boolean; issue: 0..2 do
   end;
 end;
 
-invariant "every beat merges on arrival, or at M = 2 in the next cycle"
-  forall t: tag_t do !slots[t].present | (HALVES = 2 & t = read_pointer & !half_pending) end;
+invariant "every beat merges on arrival, or at M = 2 from the queue at the read pointer"
+  forall t: tag_t do !slots[t].present | (HALVES = 2 & t = read_pointer) end;
 
 invariant "credits held by the L1 within the cap"
   l1_credits <= owed & owed <= CREDITS;
