@@ -145,9 +145,12 @@ the plan and the requirements.
      - At M = 2 a credit limit that ignores the credit round trip stretches
        the vec4 fetch past 16 cycles.
      - minor
-     - M is 4. The L1's minimum credit-to-beat delay is stated in the
-       interface.
-     - workload run at M = 4
+     - At M = 2 a beat may wait two cycles in the queue, so three data
+       credits can be out, and the merge test counts the edge that the L1
+       takes to see a credit. The interface states the credit-to-beat delay
+       (*n* + 3) up to which the fetch takes 16 cycles.
+     - bench run ``test=workload`` at credit-to-beat delays of one to three
+       edges; return pipeline model at M = 2
    * - DR-18
      - An asynchronous reset assertion changes ``op_ready`` and ``wb_valid``
        inside the neighbours' setup window.

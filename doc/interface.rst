@@ -244,6 +244,12 @@ beat is used or dropped. Under these rules every fetch writes back its first
 component at most 11 cycles after its last beat: the beat is sampled at edge
 *n* and ``wb_valid`` is high for that fetch at the latest at edge *n* + 11.
 
+At M = 2 the unit keeps at most three data credits out. A coalesced vec4 FP32
+stream then takes 16 cycles a fetch only if the L1, once it has the beat,
+uses each credit granted at edge *n* by a beat sampled at edge *n* + 3 at the
+latest. A later use slows the stream, and every rule above and the 11-cycle
+bound still hold. At M = 4 the credits never hold that stream back.
+
 Beats that break the order rule
 -------------------------------
 

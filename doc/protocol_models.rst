@@ -12,9 +12,12 @@ You run them with ``make model``. Each model is turned into C by ``rumur``
 with four threads, compiled with ``cc -O2 -mcx16`` and run with a limit of
 300 s. The logs are written to ``build/model/``. The target fails if a model
 reports an error, gives no verdict or reaches the time limit. It is not part
-of CI. The return pipeline model is checked twice: as written, at a merge
-width M of 4, and as ``return_pipeline_m2`` from a copy in ``build/model/``
-in which the make rule sets the constant ``MERGE_WIDTH`` to 2.
+of CI. The return pipeline model is checked as written, at a merge width M
+of 4, and from two copies in ``build/model/`` in which the make rule sets the
+constant ``MERGE_WIDTH`` to 2. ``return_pipeline_m2`` checks every property
+but liveness at full size, and ``return_pipeline_m2_live`` checks them all
+with 4 tags and a credit cap of 4, because the liveness proof at 8 tags runs
+past the limit.
 
 Credit rule
 -----------
@@ -92,9 +95,10 @@ registered at edge *t* + 1.
    return input register, they are the predicted ``backlog`` and
    ``buffer_wait``. Otherwise nothing is in flight, and they are
    ``port_left`` and ``buffer_left`` in cycle *t*.
-2. Age them by the gap *g* to the new beat's earliest arrival: *g* = 1 if
-   ``owed`` is nonzero, and *g* = 2 otherwise, because a credit registered at
-   edge *t* + 1 can be used at edge *t* + 2 at the earliest. Aging subtracts
+2. Age them by the gap *g* to the new beat's arrival: *g* = 1 if ``owed`` is
+   nonzero, and *g* = 2 otherwise. The beat comes no sooner, because a
+   credit registered at edge *t* + 1 is seen by the L1 at edge *t* + 2 and
+   used by a beat sampled at edge *t* + 3 at the earliest. Aging subtracts
    *g* and stops at zero, giving *W'* and *F'[p]*.
 3. For a fill or data record, grant the credit if ``owed`` is below 128 and
    the record passes its test:
@@ -154,10 +158,11 @@ Merge at M = 2
 
 At M = 2 every data beat holds the merge for two cycles, while the L1 can
 send a beat every cycle. The rule then has one more test for a data record
-and a different booking for a last record. Let *n* be the number of credited
-beats still owed after the beat in the L1 return input register, and *f*
-the number of cycles from the current one until the merge can start a new
-beat. *f* is the sum of the terms that apply:
+and a different booking for a last record. Let *n* be the number of credits
+still owed after the beat in the L1 return input register, and *f* the
+number of cycles from the current one until the merge can start a new beat.
+A stray beat in the input register leaves *n* as it was, because the deficit
+grants its credit again. *f* is the sum of the terms that apply:
 
 .. list-table::
    :header-rows: 1
@@ -172,24 +177,55 @@ beat. *f* is the sum of the terms that apply:
    * - a data beat is in the L1 return input register
      - 2
 
-In the worst train the new beat merges *D* cycles after its arrival, with
-*D* = max(0, *f* - 2) when *n* is 0 and *D* = max(0, *f* - 1) + *n*
-otherwise. A data record passes the merge test only if *D* is at most 1.
-When nothing is owed this means *f* at most 3. Otherwise it means *n* = 1,
-no beat waiting in the queue and, to keep the test short, an empty input
-register. A last record that is granted loads ``backlog`` with
-max(*W'*, *D* + 1) + *C*, because its fetch is booked after the second merge
-cycle. In step 1 the predicted figures are also used while a second merge
-cycle is in progress or a beat waits in the queue, since the fetch that such
-a beat ends is not yet booked on the port.
+A credit decided in cycle *t* is registered at edge *t* + 1 and seen by the
+L1 at edge *t* + 2, so its beat is in the input register in cycle *t* + 3 at
+the earliest. The owed beats can arrive one a cycle from cycle *t* + 1, and
+in the worst train they come right before the new beat. The new beat then
+merges *D* cycles after its arrival:
 
-*n* and *f* are taken from the actual state in every cycle, so the test
-needs no predicted figure and stays safe while the L1 holds beats. With a
-fill counted in *n* it is pessimistic by up to a cycle. A beat delayed by one cycle is read from the queue while
-the next beat, if any, is written to the other bank, so the read never
-waits. A delay of two cycles would let the read and the write meet in one
-bank, which is why the test stops at one. A coalesced vec4 FP32 stream is
-held back only by the merge test, and runs at 16 cycles a fetch.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - credits owed *n*
+     - *D*
+     - test passes for
+   * - 0
+     - max(0, *f* - 3)
+     - every *f*
+   * - 1
+     - max(1, *f* - 1)
+     - *f* at most 3
+   * - 2 or more
+     - max(0, *f* - 1) + *n*
+     - *n* = 2 and *f* at most 1
+
+A data record passes the merge test only if *D* is at most 2, so no data
+credit is granted while three credits are owed and at most three data
+credits are out. A last record that is granted loads ``backlog`` with
+max(*W'*, *D* + 1) + *C*, because its fetch is booked after the second merge
+cycle, and *D* + 1 is then within the slack. In step 1 the predicted figures
+are also used while a second merge cycle is in progress or a beat waits in
+the queue, since the fetch that such a beat ends is not yet booked on the
+port.
+
+*n* and *f* are taken from the actual state in every cycle, so the test needs
+no predicted figure and stays safe while the L1 holds beats. With a fill
+counted in *n* it is pessimistic by up to a cycle. With one credit owed, the
+owed beat must be taken to arrive right before the new one, in cycle *t* + 2,
+and not in cycle *t* + 1. A later owed beat delays the new beat more than an
+early one does. Because every beat merges at most two cycles after it
+arrives, only the beat at the read pointer ever waits in the queue, and the
+beat written while it is read falls in the other bank, so the read never
+waits. A delay of three cycles would put a second beat in the queue, which
+*f* does not count.
+
+A coalesced vec4 FP32 stream is held back only by the merge test. At one
+beat every two cycles, a credit used three edges after it is granted brings
+its beat in cycle *t* + 5, so two credits are owed when the next is decided,
+and *D* is 2 at most. The stream then runs at 16 cycles a fetch. With a later
+use the stream needs a third owed credit, which the test refuses, and it
+slows down.
 
 Message model
 -------------
@@ -290,11 +326,13 @@ zero-request fetch, and issues its components in consecutive cycles. The
 credit logic is the rule above.
 
 The L1 may send the oldest owed beat in any cycle in which it holds a credit
-granted at an earlier edge, provided its request was taken at least two
-edges before. It takes every request at once, because holding a request only
-lengthens the latency. The coalescer may issue or pause in any cycle while
-it has a request and a free tag, and the front end may send a fill request
-in any cycle while no fill is in flight.
+granted at an earlier edge, provided its request was taken at least two edges
+before. At M = 2 a credit registered at edge *t* + 1 reaches the L1 at edge
+*t* + 2, as at the ports, because the merge test counts on that. At M = 4 the
+L1 takes it at edge *t* + 1, which only adds trains. It takes every request at
+once, because holding a request only lengthens the latency. The coalescer may
+issue or pause in any cycle while it has a request and a free tag, and the
+front end may send a fill request in any cycle while no fill is in flight.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +341,7 @@ in any cycle while no fill is in flight.
    * - size
      - value
    * - data tags
-     - 8
+     - 8, and 4 in ``return_pipeline_m2_live``
    * - fetches in flight
      - 3, with staging parity alternating as fetch[0] does in the 16-entry
        table
@@ -314,7 +352,7 @@ in any cycle while no fill is in flight.
    * - fills
      - one in flight at most
    * - credit cap
-     - 8
+     - 8, and 4 in ``return_pipeline_m2_live``
 
 Three reductions keep the run short without removing behaviour. A fetch is
 dispatched only when the coalescer has nothing left to issue, since a fetch
@@ -335,7 +373,8 @@ nothing is in flight, since they are not read then.
        to its first writeback command
    * - merge
      - every data beat merges in its arrival cycle, or at M = 2 from the
-       queue in the next cycle, and merges follow fetch order
+       queue at most two cycles later with no other beat in the queue, and
+       merges follow fetch order
    * - staging
      - when a fetch's component is converted, its staging buffer still
        holds that fetch's data
@@ -351,17 +390,19 @@ nothing is in flight, since they are not read then.
      - from every state, a state with no fetch and nothing owed can be
        reached (liveness), and no state is stuck
 
-The model leaves out beats that break the order rule, so the bank conflict
-is modelled but never reached, and the queue read is reached only at M = 2.
-It does not model fetches of 3 to 7 beats. It has 8 tags and 3 fetches in
-flight instead of 128 and 16, and it credits a record from the cycle after
-the L1 takes the request, one cycle later than the RTL may.
+The model leaves out beats that break the order rule, so the bank conflict is
+modelled but never reached, and the queue read is reached only at M = 2. It
+does not model fetches of 3 to 7 beats. It has 8 tags (4 for the liveness
+proof at M = 2) and 3 fetches in flight instead of 128 and 16, and it credits
+a record from the cycle after the L1 takes the request, one cycle later than
+the RTL may.
 
 Results
 -------
 
-The runs below were made with ``make model`` on four threads, while a flow
-run shared the machine. The M = 2 model is the closest to the 300 s limit.
+The runs below were made with ``make model`` on four threads. The liveness
+proof takes most of the time, and ``return_pipeline_m2_live`` is the closest
+to the 300 s limit.
 
 .. list-table::
    :header-rows: 1
@@ -375,22 +416,27 @@ run shared the machine. The M = 2 model is the closest to the 300 s limit.
    * - return_messages
      - 3,850,252
      - 14,365,196
-     - 41 s
+     - 35 s
      - no error
    * - return_pipeline
      - 3,892,118
      - 14,135,906
-     - 224 s
+     - 204 s
      - no error
    * - return_pipeline_m2
-     - 4,508,666
-     - 15,131,956
-     - 263 s
+     - 7,846,836
+     - 25,452,234
+     - 52 s
+     - no error
+   * - return_pipeline_m2_live
+     - 5,300,662
+     - 16,848,382
+     - 211 s
      - no error
 
 With the rule above, the return pipeline meets the 11-cycle bound for every
 arrival train at both merge widths, merges every beat on arrival (at M = 2
-on arrival or in the next cycle), never overwrites staging and does not
+at most two cycles after it), never overwrites staging and does not
 deadlock. It never holds back a vec4 FP32 stream at M = 4, and at M = 2 only
 the merge test does. The message model
 finds no ownership, data, order or credit error across resets.
@@ -434,15 +480,17 @@ Two zero-request fetches of one component followed by a fill request showed
 that the second fetch can retire before its record is reached (S7), so the
 record now carries *C*.
 
-At M = 2 three changes were tried in the same way, and each gave a
-counterexample. Passing a data record with up to two beats owed, with no
-other merge condition, left a beat waiting in the queue for more than a
-cycle. Booking a delayed last beat as if it had merged on arrival, from
-*D* + 1 = 1, gave a first writeback 12 cycles after the beat. Booking it as
-at M = 4, with no cycle for the second merge, also left a beat waiting in
-the queue for more than a cycle. The testbench has no directed scenario for
-these, and at M = 2 its runs with in-order returns assert the bound on every
-fetch.
+At M = 2 four changes were tried in the same way on ``return_pipeline_m2``,
+and each gave a counterexample. Passing a data record at *D* = 3 left a second
+beat in the queue. Taking the one owed beat to arrive in cycle *t* + 1, which
+gives *D* = max(0, *f* - 1), gave a first writeback 12 cycles after the beat:
+three one-beat fetches of one, three and one components were credited in three
+consecutive cycles, and their beats came back to back at the earliest edges.
+Booking a delayed last beat as if it had merged on arrival, from *D* + 1 = 1,
+also gave 12 cycles. Letting the L1 take the credit at the edge at which it is
+registered left a second beat in the queue, so the test is safe only with the
+port's credit timing. The testbench has no directed scenario for these, and at
+M = 2 its runs with in-order returns assert the bound on every fetch.
 
 Testbench scenarios
 -------------------

@@ -235,11 +235,12 @@ bypass, so it is written to the queue and read in the next cycle.
 
 With in-order returns the credit limit lets every data beat merge on
 arrival at M = 4, so every beat bypasses the queue. At M = 2 a beat merges
-on arrival, or from the queue in the cycle after it when it arrives during
-the second merge cycle of the beat before. The next beat then falls in the
-other bank, so the read never waits. Longer waits in the queue and bank
-conflicts come into play only after a beat out of order, and the
-testbench's reordered-return run is what exercises them.
+on arrival, or from the queue at most two cycles after it when the merge is
+still busy with the beats before it. Only the beat at the read pointer then
+waits in the queue, and the beat written while it is read falls in the other
+bank, so the read never waits. Longer waits in the queue and bank conflicts
+come into play only after a beat out of order, and the testbench's
+reordered-return run is what exercises them.
 
 Credit limit
 ------------
@@ -259,8 +260,8 @@ The logic keeps two figures of that worst case, measured from the arrival of
 the last credited beat: the writeback backlog *W* (cycles of writeback port
 occupancy beyond P) and, for each staging buffer, the wait until a merge into
 it is allowed. Each credit ages both by one cycle, or by two when nothing is
-owed, since a credit registered at one edge is used at the next at the
-earliest. A credit that ends a fetch needs *W* at most 3 and adds the fetch's
+owed, since the new beat cannot arrive sooner. A credit that ends a fetch
+needs *W* at most 3 and adds the fetch's
 *C*; a credit that starts a fetch needs its staging buffer free by that
 beat's merge. A zero-request fetch takes one decision cycle without a credit
 and adds its own *C*. While a beat is owed the figures do not age with the
@@ -280,15 +281,20 @@ latency, because their credits wait for beats to arrive.
 At M = 2 the worst train must also fit the merge, which takes two cycles for
 every data beat while the beats can arrive one a cycle. A data credit is
 granted only if its beat, arriving right after the owed ones, merges at most
-one cycle after its arrival. The logic finds that delay *D* from the merge
+two cycles after its arrival. The logic finds that delay *D* from the merge
 state (a second merge cycle in progress, a beat waiting in the queue, a data
-beat in the L1 return input register) and the number of beats still owed.
+beat in the L1 return input register) and the number of credits still owed.
 These follow the L1 as it holds or sends beats, so the delay is not a
-predicted figure. It allows at most one owed beat when a credit is granted.
-A fetch that such a beat ends books the writeback port from *D* + 1 cycles
-after the beat's arrival, since its second merge cycle comes first. A
-coalesced vec4 FP32 stream then runs at one beat every two cycles, or 16
-cycles a fetch.
+predicted figure. Because the L1 sees a credit one edge after it is
+registered, the new beat arrives three cycles after the decision at the
+earliest. The test allows at most two owed credits when a data credit is
+granted, so at most three data credits are out. A fetch that such a beat ends
+books the writeback port from *D* + 1 cycles after the beat's arrival, since
+its second merge cycle comes first, and *D* + 1 fits in the slack. A coalesced
+vec4 FP32 stream then runs at one beat every two cycles, or 16 cycles a fetch,
+as long as the L1 uses each credit at most three edges after it is granted
+(*Geyser-VFU interface*, L1 request and return). A later use only slows the
+stream.
 
 The limit was checked at both merge widths in the Murphi model of the return
 pipeline, which covers arrival trains at the smallest size at which requests
@@ -431,6 +437,14 @@ Sizes and margins
    * - vec4 FP32 fetch at one beat a cycle
      - 8 cycles at M = 4, 16 at M = 2
      - 8 beats, each merged in 4 / M cycles
+   * - merge delay of a data beat at M = 2
+     - 2 cycles at most
+     - *D* + 1 within the slack of 3
+   * - data credits out at M = 2
+     - 3 at most
+     - a credit decided in cycle *t* and used three edges after it is
+       granted brings its beat in cycle *t* + 5, and a beat every two cycles
+       then needs two owed credits beside the new one
    * - credits held by the L1
      - 128 at most
      - one per issued request still owed

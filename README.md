@@ -68,7 +68,7 @@ floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) (R19); -38.0 ps at global route after repair with the slices' lead window lowered (TNS -0.74 ns; hold -13.1 ps, -38.7 ps at FF) (R20); -152.4 ps extracted without the ECO (`signoff run`, 391 of 23,757 endpoints; hold -83.1 ps at SS, -76.6 ps at FF) (R21, trial Y); under make with the plan of `4a8c972`, -50.1 ps at global route after repair (hold -4.5 ps, -9.2 ps at FF) (R21); under make, -112.3 ps extracted after detailed route (hold -78.4 ps, -65.5 ps at FF), -110.1 ps after the ECO (`signoff run`, 190 of 23,757 endpoints; hold +13.0 ps at SS, -1.3 ps at FF on one endpoint) (R22); the ECO with each slice's clock trimmed: -94.9 ps in its edit session, -411.7 ps extracted after its reroute (hold +13.4 ps at SS, -6.5 ps at FF in the final stage; no sign-off run) (R23); its `signoff run`: -411.7 ps on 431 of 23,757 endpoints (TNS -39.0 ns), -160.1 ps at TT, -20.8 ps at FF; hold +0.1 ps at FF (R25) | R15, R18, R19, R20, R21, R22, R23, R25 |
 | return latency, last beat to first writeback | 11 cycles at most | 9 cycles (`FIGURE return_latency`) | bench `test=workload`, R13 |
-| coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 (`FIGURE vec4_cycles`); 8 at M = 4 | bench `test=workload`, R13 |
+| coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 with the L1 using each credit one, two or three edges after it is granted (`FIGURE vec4_cycles`, the worst of the three); 8 at M = 4 | bench `test=workload` |
 | merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
 | slice instances (estimate 25,000) | 50,000 planned size | 30,994 after synthesis, 36,856 placed, 42,556 at global route | R12, R15 |
 | top's own instances (estimate 14,000) | 28,000 planned size (42,000 at synthesis) | 41,884 after synthesis, 64,298 placed, 81,400 at global route | R12, R18, R19 |
