@@ -368,8 +368,7 @@ Resets
    * - ``rst_n``
      - 8 ``clk`` cycles
      - clears the core and slices: descriptor valid bits, fetches, tags,
-       credits, registers; drops every instruction not yet written back. An
-       access in flight is performed exactly once and gets its reply.
+       credits, registers; drops every instruction not yet written back
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - clears the ring node and the ring side of the crossing; an access in

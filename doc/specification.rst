@@ -262,8 +262,7 @@ the last credited beat: the writeback backlog *W* (cycles of writeback port
 occupancy beyond P) and, for each staging buffer, the wait until a merge into
 it is allowed. Each credit ages both by one cycle, or by two when nothing is
 owed, since the new beat cannot arrive sooner. A credit that ends a fetch
-needs *W* at most 3 and adds the fetch's
-*C*; a credit that starts a fetch needs its staging buffer free by that
+needs *W* at most 3 and adds the fetch's *C*; a credit that starts a fetch needs its staging buffer free by that
 beat's merge. A zero-request fetch takes one decision cycle without a credit
 and adds its own *C*. While a beat is owed the figures do not age with the
 clock, because a late beat delays its own bookings by as much as it delays
@@ -355,8 +354,9 @@ through its own synchroniser, captures the read data and drops its request;
 the core drops its acknowledge; the ring side sees it low, sends the reply,
 and is idle. The ring reset returns both sides to idle. A core reset alone
 leaves the core side's acknowledge and read data as they are, so that the
-handshake of an access in flight completes. The core side ignores a request while the ring domain is in reset, which it learns through
-a synchroniser of ``ring_rst_n``. A ``ring_rst_n`` pulse of 4 ring cycles (20
+handshake of an access in flight completes. The core side ignores a request
+while the ring domain is in reset, which it learns through a synchroniser of
+``ring_rst_n``. A ``ring_rst_n`` pulse of 4 ring cycles (20
 core cycles) is long enough for the core side to see the request fall and to
 drop its acknowledge, so that after either reset alone an access is
 performed exactly once or not at all.
