@@ -262,9 +262,9 @@ the last credited beat: the writeback backlog *W* (cycles of writeback port
 occupancy beyond P) and, for each staging buffer, the wait until a merge into
 it is allowed. Each credit ages both by one cycle, or by two when nothing is
 owed, since the new beat cannot arrive sooner. A credit that ends a fetch
-needs *W* at most 3 and adds the fetch's *C*; a credit that starts a fetch needs its staging buffer free by that
-beat's merge. A zero-request fetch takes one decision cycle without a credit
-and adds its own *C*. While a beat is owed the figures do not age with the
+needs *W* at most 3 and adds the fetch's *C*; a credit that starts a fetch
+needs its staging buffer free by that beat's merge. A zero-request fetch takes
+one decision cycle without a credit and adds its own *C*. While a beat is owed the figures do not age with the
 clock, because a late beat delays its own bookings by as much as it delays
 the train. When nothing is owed and the L1 return input register is empty,
 they are taken from the actual state of the writeback sequencer. A fill beat
