@@ -298,6 +298,17 @@ without macros.
      - top 226 router markers in ``signoff run``, 70 shorts, DRC 5 rules (8 markers), 16 LVS shorts; IR sum 2.29%; trial E 194 router markers after its reroute
      - 
      - `R25 <R25_top_hold_cells_and_west_strip.rst>`_
+   * - R26
+     - both
+     - 01dd777, M = 2 (ring node, credit logic and ring crossing mended)
+     - the three RTL mends with their bench tests, and one detailed-route gate of -70 ps at both levels; both levels under make from an empty build folder: the slice to its final stage, views and sign-off run, the top to global route, where the gate stopped it; the top's failing paths at global route grouped
+     - slice -78.5 extracted (as R18); top -42.4 placed, -267.9 after the tree, -172.1 at global route (stopped at the gate)
+     - slice -0.382; top -10.56 at global route
+     - slice +1.0 fast; top -7.6 fast at global route
+     - 0 (top)
+     - slice 0 router markers
+     - 
+     - `R26 <R26_rtl_mends_and_rebuild.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -358,8 +369,12 @@ R25 ran the top's ECO stage and ``make signoff`` under make on the working
 tree of 0baccdc with eight threads, on R24's build folder; its trials ran
 from worktrees of 0baccdc with each trial's change, in build folders of
 their own, with four to six threads, and its scratch sessions with two.
+R26 ran make on the working tree of 01dd777 from an empty build folder with
+eight threads (the slice's sign-off run with six), its bench and function
+checks with three and four, and its scratch sessions with two to four.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes; it
 is a generated file. Its slice rows come from R18's final slice (the
-slice's sign-off runs of R22 and R25 wrote the same figures), and its top
-rows from the top's final layout that make built in R25, with R23's ECO.
+slice's sign-off runs of R22, R25 and R26 wrote the same figures), and its
+top rows from the top's final layout that make built in R25, with R23's
+ECO, on the RTL before R26's mends.

@@ -79,3 +79,10 @@ both scaled as above.
 In run R25 ``geyser_vfu_final.png`` was replaced by the top's final layout
 that ``make signoff`` built with R23's ECO (each slice's clock trimmed),
 scaled as above.
+
+In run R26 ``geyser_vfu_place.png``, ``geyser_vfu_cts.png`` and
+``geyser_vfu_global_route.png`` were drawn again by the top's placement, clock
+tree and global route stages on the mended RTL (the congestion map from the
+global route stage that stopped at the detailed-route gate, with no
+overflow), scaled as above. ``geyser_vfu_final.png`` is still R25's, on the
+RTL before the mends.

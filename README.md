@@ -7,15 +7,26 @@ request, and converts the returned lines into 32-bit results for the register
 file. It is built in ASAP7 at 1.0 GHz as two levels: the lane-quad slice
 `vfu_slice`, hardened once and placed eight times, and the top `geyser_vfu`.
 
-![geyser_vfu after placement](runs/pictures/geyser_vfu_place.png)
+![geyser_vfu after placement, run R26](runs/pictures/geyser_vfu_place.png)
 
-The design is **not signed off**. Both levels build under make from an
-empty build folder (R24), and `make signoff` has run every level's stages,
-both `signoff run`s and every check of the project (R25, on R24's build
-folder). The slice is routed to GDS without a router, DRC or LVS error,
-with a post-route ECO; its `signoff run` ends OPEN on 78.5 ps of setup
-after extraction, slew misses and a wide clock tree (R18, run again in R24
-and R25). The top is routed to GDS on the slice's views: placement at
+The design is **not signed off**. R26 mended three defects of the top's
+RTL (the ring node's packet framing, the credit logic's vec4 rate at M = 2
+from an L1 that uses each credit up to two edges late, and the ring
+crossing's read data across a core reset), each with a bench test that
+fails before the mend, and set one gate of -70 ps at both levels from which
+detailed routing may start. It then rebuilt both levels under make from an
+empty build folder: the slice repeats every earlier figure, and the top,
+on the mended RTL, stops at that gate after global route at -172.1 ps, so
+the top has no routed layout of the current RTL. The figures of the top's
+route, ECO, final layout and sign-off run below are R22 to R25's, on the
+RTL before the mends (commit `0baccdc`). Before R26, both levels built
+under make from an empty build folder (R24), and `make signoff` ran every
+level's stages, both `signoff run`s and every check of the project (R25,
+on R24's build folder). The slice is routed to GDS without a router, DRC
+or LVS error, with a post-route ECO; its `signoff run` ends OPEN on 78.5 ps
+of setup after extraction, slew misses and a wide clock tree (R18, run
+again in R24, R25 and R26). On the RTL before the mends, the top is routed
+to GDS on the slice's views: placement at
 -65.4 ps, global route at -50.1 ps with no overflow, detailed route to 110
 router violations, and a post-route ECO that trims each slice's clock and
 meets hold at every corner (+0.1 ps at FF) but leaves setup at -411.7 ps
@@ -36,12 +47,16 @@ at global route on the worst path, so the flow stays as it was (R25). The record
 of each run is in [runs/](runs/README.rst).
 
 ![vfu_slice final layout, run R18](runs/pictures/vfu_slice_final.png)
-![geyser_vfu final layout under make, run R25](runs/pictures/geyser_vfu_final.png)
+![geyser_vfu final layout under make, run R25, on the RTL before the mends](runs/pictures/geyser_vfu_final.png)
 
 ## Targets and results
 
-The slice's placement and global-route figures come from run R15, on the
-RTL of commit `d019c85` (M = 2) with the flow of commits `90059a7` to
+R26 ran make on commit `01dd777`, which holds the mended RTL and the gate:
+the slice's figures of every stage and its sign-off run equal R15's and
+R18's, and the top's figures through global route on the mended RTL are
+R26's; the function figures come from R26's bench on that commit. The
+figures of earlier runs follow. The slice's placement and global-route
+figures come from run R15, on the RTL of commit `d019c85` (M = 2) with the flow of commits `90059a7` to
 `9ab73c7`, and its final and sign-off figures from run R18, whose final
 stage (commit `26c87fa`) reads R17's post-route ECO of R15's route. The
 top's figures come from run R18, on the same RTL and that final slice, with
@@ -66,12 +81,12 @@ floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) (R19); -38.0 ps at global route after repair with the slices' lead window lowered (TNS -0.74 ns; hold -13.1 ps, -38.7 ps at FF) (R20); -152.4 ps extracted without the ECO (`signoff run`, 391 of 23,757 endpoints; hold -83.1 ps at SS, -76.6 ps at FF) (R21, trial Y); under make with the plan of `4a8c972`, -50.1 ps at global route after repair (hold -4.5 ps, -9.2 ps at FF) (R21); under make, -112.3 ps extracted after detailed route (hold -78.4 ps, -65.5 ps at FF), -110.1 ps after the ECO (`signoff run`, 190 of 23,757 endpoints; hold +13.0 ps at SS, -1.3 ps at FF on one endpoint) (R22); the ECO with each slice's clock trimmed: -94.9 ps in its edit session, -411.7 ps extracted after its reroute (hold +13.4 ps at SS, -6.5 ps at FF in the final stage; no sign-off run) (R23); its `signoff run`: -411.7 ps on 431 of 23,757 endpoints (TNS -39.0 ns), -160.1 ps at TT, -20.8 ps at FF; hold +0.1 ps at FF (R25) | R15, R18, R19, R20, R21, R22, R23, R25 |
-| return latency, last beat to first writeback | 11 cycles at most | 9 cycles (`FIGURE return_latency`) | bench `test=workload`, R13 |
-| coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 with the L1 using each credit one, two or three edges after it is granted (`FIGURE vec4_cycles`, the worst of the three); 8 at M = 4 | bench `test=workload` |
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) (R19); -38.0 ps at global route after repair with the slices' lead window lowered (TNS -0.74 ns; hold -13.1 ps, -38.7 ps at FF) (R20); -152.4 ps extracted without the ECO (`signoff run`, 391 of 23,757 endpoints; hold -83.1 ps at SS, -76.6 ps at FF) (R21, trial Y); under make with the plan of `4a8c972`, -50.1 ps at global route after repair (hold -4.5 ps, -9.2 ps at FF) (R21); under make, -112.3 ps extracted after detailed route (hold -78.4 ps, -65.5 ps at FF), -110.1 ps after the ECO (`signoff run`, 190 of 23,757 endpoints; hold +13.0 ps at SS, -1.3 ps at FF on one endpoint) (R22); the ECO with each slice's clock trimmed: -94.9 ps in its edit session, -411.7 ps extracted after its reroute (hold +13.4 ps at SS, -6.5 ps at FF in the final stage; no sign-off run) (R23); its `signoff run`: -411.7 ps on 431 of 23,757 endpoints (TNS -39.0 ns), -160.1 ps at TT, -20.8 ps at FF; hold +0.1 ps at FF (R25); on the mended RTL, -42.4 ps placed, -267.9 ps after the tree and its repair, -172.1 ps at global route after repair (TNS -10.6 ns; hold -7.6 ps at FF), where the flow stops (R26) | R15, R18, R19, R20, R21, R22, R23, R25, R26 |
+| return latency, last beat to first writeback | 11 cycles at most | 11 cycles (`FIGURE return_latency`; R13: 9, before the credit logic's mend) | bench `test=workload`, R26 |
+| coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 with the L1 using each credit one, two or three edges after it is granted (`FIGURE vec4_cycles`, the worst of the three); 8 at M = 4 | bench `test=workload`, R26 |
 | merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
 | slice instances (estimate 25,000) | 50,000 planned size | 30,994 after synthesis, 36,856 placed, 42,556 at global route | R12, R15 |
-| top's own instances (estimate 14,000) | 28,000 planned size (42,000 at synthesis) | 41,884 after synthesis, 64,298 placed, 81,400 at global route | R12, R18, R19 |
+| top's own instances (estimate 14,000) | 28,000 planned size (42,000 at synthesis) | 41,884 after synthesis, 64,298 placed, 81,400 at global route; on the mended RTL 41,982 after synthesis, 64,962 placed | R12, R18, R19, R26 |
 | slice utilization | 48% at RTL freeze | 49.2% placed | R15 |
 | channels between slices | 12 um at most | 11.88 um | R4 |
 | SLVT share | 28% of instances at most | slice 0.6% placed (R15), 2,020 of 87,621 final (2.3%, fill included, R18); top 3.8% placed (R18), 4.5% at global route (R19) | R15, R18, R19 |
@@ -82,7 +97,9 @@ floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 ## Status
 
 RTL freeze: the RTL of commit `d019c85` (`rtl/`) is frozen. Later RTL
-changes need a reason from a report, a review or a failing test.
+changes need a reason from a report, a review or a failing test. The ring
+node, the credit logic and the ring crossing changed since, each on a
+failing bench test (R26, commit `01dd777`).
 
 Closed:
 - Specification, interface, review table and protocol models, in `doc/`.
@@ -122,6 +139,16 @@ Closed:
   go, which takes about ten hours at eight threads.
 
 Open (each stands in `signoff/pending`):
+- The detailed-route gate: the flow starts detailed routing at both levels
+  from -70 ps of setup or hold slack after repair at global route, not
+  from -20 ps. The slice's global route reaches -63.9 ps (R15, R24, R26).
+  The top's, on the mended RTL, reaches -172.1 ps, so its flow stops there
+  (R26): the core reset synchroniser, clocked at 940 ps on the register
+  tree, misses the coalescer's line gates, clocked at 382 ps, and the
+  credit registers and reset-gated outputs on the same net; and the L1
+  return's inputs miss `in_select` through hold cells, whose deficit on
+  port paths grows with the tree's depth (mean flop arrival 928.2 ps,
+  R24: 878.3 ps).
 - Slice timing after extraction and the ECO: -78.5 ps on the cone from
   the writeback command register to lane 3's converter, launched from an
   ungated flop that the tree clocks about 90 ps after the converter's gated
