@@ -135,7 +135,12 @@ slice-signoff THREADS=6``:
    SIGNOFF OPEN vfu_slice (not signed off): 24 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 with setup -78.5 ps and hold +1.0 ps, as in R18; ``runs/signoff.csv``
-came out unchanged.
+came out unchanged. The slice's own checks read as in R24 and R25: ``make
+rc-check-slice`` 47.6% of nets within 10% (fails against 90%, and rejects
+its bad case), ``make grt-check-slice`` -63.9 ps at global route and -78.5
+ps extracted with one endpoint that met 15 ps failing extracted (fails,
+and rejects its bad cases), and ``make scan-sim-slice`` passes (5,732
+flops in the chains, 191 clock gates).
 
 The top from synthesis to global route
 --------------------------------------
@@ -223,10 +228,18 @@ Two causes cover nearly all of them, and both come from the tree's depth:
   ps, added for hold, whose deficit on port paths grows with the 5%
   derates on a deeper tree (R25).
 
-The register for the line gate's reset that trial R of R25 tried would take
-the worst pair off the synchroniser's net, but it does not reach the
-outputs, the credit registers or the L1 return's hold cells; none of these
-was tried in R26.
+A scratch session then moved the synchroniser's output flop, on a copy of
+the clock tree stage's database, to a tree net that clocks it at 568.8 ps
+instead of 940.3 ps, to see what lies behind it (a timing probe only, on
+placement parasitics, not a candidate change). The line gate's enable then
+still missed by 246.5 ps, on a path from slice 4's ``addr_valid`` (clocked
+at 485 ps, out 669 ps later) through the coalescer's enable logic, and
+hold on the reset's short branches fell to -249.3 ps. The line gates' own
+early clock, about 550 ps ahead of the mean flop arrival, is therefore the
+cause that both paths share, and neither an early reset nor the register
+for the line gate's reset that trial R of R25 tried would clear it; the
+gates' subtrees need to be shallower. No change was made to the flow or
+the RTL for it in R26.
 
 What was not run
 ----------------

@@ -148,7 +148,9 @@ Open (each stands in `signoff/pending`):
   credit registers and reset-gated outputs on the same net; and the L1
   return's inputs miss `in_select` through hold cells, whose deficit on
   port paths grows with the tree's depth (mean flop arrival 928.2 ps,
-  R24: 878.3 ps).
+  R24: 878.3 ps). The line gates are clocked about 550 ps ahead of that
+  mean, which leaves their enables too little time from the slices'
+  `addr_valid` as well, so their subtrees need to be shallower.
 - Slice timing after extraction and the ECO: -78.5 ps on the cone from
   the writeback command register to lane 3's converter, launched from an
   ungated flop that the tree clocks about 90 ps after the converter's gated
