@@ -241,6 +241,31 @@ for the line gate's reset that trial R of R25 tried would clear it; the
 gates' subtrees need to be shallower. No change was made to the flow or
 the RTL for it in R26.
 
+Weaknesses of the mends
+-----------------------
+
+- Ring node: a reply now needs one idle output cycle and no packet at the
+  input, so under forwarded packets one idle cycle apart it waits for a
+  longer gap; that traffic breaks the master's one-access rule. A packet
+  whose byte 0 is sampled at the edge that loads the reply's byte 0 is
+  dropped, which the interface leaves open, and the bench accepts either
+  outcome before the reply.
+- Ring crossing: ``read_hold`` and the acknowledge have no core reset.
+  The acknowledge is cleared by the ring reset or a low request, and
+  ``read_hold`` is unknown in a four-state simulation until the first ring
+  read (``tests/xcheck`` still passes, since no control output depends on
+  it). Only the long-reset case of the new test fails on the unmended RTL;
+  with the minimum 8-cycle reset the old crossing's zero replies arrive
+  after the reset ends, where they look like a read performed after it.
+- Credit logic: the stray-beat term was found and is checked only by the
+  bench (the model has no stray beats); a fill credit has no merge test, so
+  one more credit can be out while a fill is in flight; the bench's
+  hold-and-burst runs use the earliest credit-to-beat delay, and later
+  delays in bursts are covered only by the model; the liveness proof at M
+  = 2 ran at 4 tags. The workload's return latency is now at its 11-cycle
+  bound.
+- No mutant was drawn in the new lines of any of the three modules.
+
 What was not run
 ----------------
 
