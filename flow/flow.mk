@@ -98,8 +98,8 @@ $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),3_global
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),3_repair,3_global.odb,repair)))
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),3_place,3_repair.odb,detail)))
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),4_tree,3_place.odb,tree)))
-$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),4_cts,4_tree.odb,cts)))
-$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),5_global_route,4_cts.odb,global_route)))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),4_cts,4_tree.odb,cts,$(FLOW_DIR)/scripts/hold.tcl)))
+$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),5_global_route,4_cts.odb,global_route,$(FLOW_DIR)/scripts/hold.tcl)))
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),5_route,5_global_route.odb,route)))
 # Post-route ECO on the routed database, which the final stage reads
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),5_eco,5_route.odb,eco)))

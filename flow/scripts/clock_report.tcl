@@ -24,6 +24,22 @@ proc timed {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e9}]
 }
 
+# Flops that the plan clocks ahead of the tree on purpose, which the spread leaves out and the
+# report lists with their lead
+proc early_flop {inst} {
+  global plan
+  if {![info exists plan(early_clock_flops)]} {
+    return 0
+  }
+  foreach entry $plan(early_clock_flops) {
+    if {[string match [lindex $entry 0] [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set early {}
+
 # Arrival and slew at every register clock pin, flops by the clock that reaches them and macros
 # apart. The top's ring flops run on a clock of their own, whose arrival says nothing of the core
 # clock's skew.
@@ -42,6 +58,8 @@ foreach pin [all_registers -clock_pins] {
   }
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     lappend macros [list $arrival [get_full_name $pin] [join $clocks ,]]
+  } elseif {[early_flop [[sta::sta_to_db_pin $pin] getInst]]} {
+    lappend early [list $arrival [get_full_name $pin] [join $clocks ,]]
   } else {
     dict lappend flops [join $clocks ,] $arrival
   }
@@ -54,7 +72,8 @@ if {[dict size $flops] == 0} {
 set buffer_slews {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master ne $tech(clock_gate) && $master ni $tech(cts_buffers)} {
+  set gate [string match ICG* $master]
+  if {!$gate && $master ni $tech(cts_buffers)} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -65,7 +84,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$pin eq "" || ![sta::is_clock $pin]} {
       continue
     }
-    if {$master eq $tech(clock_gate)} {
+    if {$gate} {
       lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
     } else {
       lappend buffer_slews [list [get_property $pin slew_max] [get_full_name $pin]]
@@ -104,6 +123,14 @@ foreach macro $macros {
   set lead [expr {$mean($clock) - $arrival}]
   lappend figure(leads) $lead
   lappend lines [format "clock: %s %s, %s %.1f ps ahead of the flops" $stage $corner $name $lead]
+}
+foreach flop $early {
+  lassign $flop arrival name clock
+  if {![info exists mean($clock)]} {
+    error "clock: $name is clocked by $clock, which clocks no other flop"
+  }
+  lappend lines [format "clock: %s %s, %s %.1f ps ahead of the %s flops, by the plan" $stage $corner $name \
+    [expr {$mean($clock) - $arrival}] $clock]
 }
 puts [join $lines "\n"]
 write_report clock_$corner.rpt [join $lines "\n"]

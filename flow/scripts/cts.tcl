@@ -1,5 +1,6 @@
 # Repair after the clock tree
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 # Count the port budgets from the built tree, at both corners
 set clock_tree_built 1
@@ -20,7 +21,7 @@ repair_timing -setup -setup_margin $margin(cts) -repair_tns 100
 report_cell_kinds cts_setup
 
 # Repair hold at both corners
-repair_hold
+repair_hold_sparing_setup $margin(cts)
 report_cell_kinds cts_hold
 
 # Legalise and check. The hold buffers of the east inputs overfill the margin beside the beat

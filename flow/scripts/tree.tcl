@@ -22,6 +22,28 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "clock: [llength $early_pins] macro clock pins held off the tree"
 
+# Take the flops that the plan clocks early off the tree too, as {instance pattern, least and most
+# lead over the mean flop arrival in ps}
+set early_flops {}
+if {[info exists plan(early_clock_flops)]} {
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set name [[$iterm getInst] getName]
+    foreach entry $plan(early_clock_flops) {
+      lassign $entry pattern least most
+      if {[string match $pattern $name]} {
+        lappend early_flops [list $iterm [$iterm getNet] $pin $least $most]
+        $iterm disconnect
+        break
+      }
+    }
+  }
+  if {[llength $early_flops] != [llength $plan(early_clock_flops)]} {
+    error "clock: [llength $early_flops] flops match the plan's [llength $plan(early_clock_flops)] early flops"
+  }
+  puts "clock: [llength $early_flops] flops held off the tree to be clocked early"
+}
+
 # Build the tree from the set-up's buffers, with dummy loads in the primary Vt
 set_dont_use [get_lib_cells *_ASAP7_75t_$tech(vt_fast)]
 set level_options {}
@@ -43,13 +65,171 @@ proc timed {arrival} {
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
-  if {[timed $arrival] && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+  if {[timed $arrival] && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+      && [llength [get_property $pin clocks]] > 0} {
     lappend arrivals $arrival
   }
 }
 set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "clock: flops from %.1f to %.1f ps, mean %.1f ps over %d" \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $flop_mean [llength $arrivals]]
+
+# Gate deep gated branches at their leaves, where the plan gives a depth in ps: for each clock gate
+# whose flops arrive on average that much or more after its clock pin, put a copy of the gate, with
+# the same enable and test enable, in place of each tree buffer that drives flops below it, and a
+# buffer in place of the gate itself. The gate's enable then has to arrive only about one leaf
+# stage before its flops' clock, not the whole branch's depth before it. The gates of the
+# coalescer's lines, the operand registers and the writeback outputs each clock 1,064 to 1,348
+# flops along the west strip, and their branches took 312 to 421 ps below the gate on R26's tree,
+# where the enables of the coalescer's gates missed by 238 to 268 ps after the tree's repair.
+# Copies of the gate sized to the leaf buffer's drive keep the flops' arrival: at 23 fF the
+# ICGx3, x4 and x5 take 57, 49 and 46 ps at the slow corner, the BUFx4, x8 and x12 56, 55 and 45.
+proc leaf_gate_master {buffer} {
+  global tech
+  set sizes {ICGx3 ICGx4 ICGx5}
+  set index [lsearch -exact $tech(cts_buffers) $buffer]
+  if {$index < 0} {
+    error "clock: no gate size for the tree buffer $buffer"
+  }
+  set name [string map [list ICGx1 [lindex $sizes $index]] $tech(clock_gate)]
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "clock: the library has no $name"
+  }
+  return $master
+}
+
+proc tree_buffer {inst} {
+  global tech
+  return [expr {[[$inst getMaster] getName] in $tech(cts_buffers)}]
+}
+
+proc output_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
+    }
+  }
+  return NULL
+}
+
+# Tree buffers below a net that drive anything but tree buffers, the highest such on each path, and
+# the flop clock pins below the net
+proc gated_leaves {net} {
+  set leaves {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[tree_buffer $inst]} {
+      set next [output_net $inst]
+      if {$next eq "NULL"} {
+        continue
+      }
+      set only_buffers 1
+      foreach load [$next getITerms] {
+        if {[$load isInputSignal] && ![tree_buffer [$load getInst]]} {
+          set only_buffers 0
+        }
+      }
+      lassign [gated_leaves $next] below below_sinks
+      lappend sinks {*}$below_sinks
+      if {$only_buffers} {
+        lappend leaves {*}$below
+      } else {
+        # A buffer that drives flops and further buffers is gated itself, with its whole branch
+        lappend leaves $inst
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return [list $leaves $sinks]
+}
+
+proc gate_at_leaves {depth_limit} {
+  global tech
+  set block [ord::get_db_block]
+  set chosen {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gclk [output_net $inst]
+    if {$gclk eq "NULL"} {
+      continue
+    }
+    lassign [gated_leaves $gclk] leaves sinks
+    set arrivals {}
+    foreach sink $sinks {
+      set pin [get_pins -quiet "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+      if {$pin ne ""} {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[timed $arrival]} {
+          lappend arrivals $arrival
+        }
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set gate_arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    set depth [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $gate_arrival}]
+    if {$depth < $depth_limit} {
+      continue
+    }
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm isInputSignal] && ![tree_buffer [$iterm getInst]]} {
+        error "clock: [$inst getName] drives flops itself and cannot be gated at its leaves"
+      }
+    }
+    lappend chosen [list $inst $leaves $depth [llength $sinks]]
+  }
+  set copies 0
+  foreach entry $chosen {
+    lassign $entry gate leaves depth sink_count
+    set gate_name [$gate getName]
+    set enable [[$gate findITerm ENA] getNet]
+    set test_enable [[$gate findITerm SE] getNet]
+    if {$enable eq "NULL" || $test_enable eq "NULL"} {
+      error "clock: $gate_name has an open enable"
+    }
+    set index 0
+    foreach buffer $leaves {
+      set input [[$buffer findITerm A] getNet]
+      set output [output_net $buffer]
+      lassign [$buffer getLocation] x y
+      set copy [odb::dbInst_create $block [leaf_gate_master [[$buffer getMaster] getName]] ${gate_name}_leaf_$index]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      odb::dbInst_destroy $buffer
+      [$copy findITerm CLK] connect $input
+      [$copy findITerm GCLK] connect $output
+      [$copy findITerm ENA] connect $enable
+      [$copy findITerm SE] connect $test_enable
+      incr index
+      incr copies
+    }
+    # The branch's root now runs ungated, through a buffer where the gate stood
+    set input [[$gate findITerm CLK] getNet]
+    set output [output_net $gate]
+    lassign [$gate getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tech(cts_buffers) 0]] ${gate_name}_root]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    odb::dbInst_destroy $gate
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    puts [format "clock: %s gated at %d leaves, %d flops %.1f ps below it" $gate_name $index $sink_count $depth]
+  }
+  puts "clock: [llength $chosen] gates moved to $copies leaves"
+  estimate_parasitics -placement
+}
+if {[info exists plan(leaf_gate_depth)]} {
+  gate_at_leaves $plan(leaf_gate_depth)
+}
 
 # Collect the buffered nets of the tree below a root net, with their drivers' arrivals
 proc tree_nets {root} {
@@ -98,7 +278,9 @@ proc mean_flop_arrival {{clock ""}} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
-    if {![timed $arrival] || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    # A flop held off the tree reads as arriving at 0
+    if {![timed $arrival] || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+        || [llength [get_property $pin clocks]] == 0} {
       continue
     }
     if {$clock ne "" && $clock ni [lmap each [get_property $pin clocks] {get_full_name $each}]} {
@@ -122,7 +304,7 @@ proc mean_flop_arrival {{clock ""}} {
 proc tree_cell {inst} {
   global tech
   set master [[$inst getMaster] getName]
-  return [expr {$master eq $tech(clock_gate) || [string match BUF* $master] || [string match INV* $master]
+  return [expr {[string match ICG* $master] || [string match BUF* $master] || [string match INV* $master]
     || [string match CKINV* $master]}]
 }
 
@@ -442,6 +624,87 @@ foreach entry $early_pins {
   }
   puts [format "clock: %s on %s through %s, %.1f ps ahead of the flops" \
     [get_full_name $pin] [[$input getNet] getName] $name $lead]
+}
+
+# Clock each early flop from the ungated tree net nearest to it whose arrival gives the plan's lead
+# over the mean flop arrival. The core reset synchroniser's output register drives the synchronous
+# reset of nearly every top register and the coalescer's line gate enables across the die, and from
+# the mean arrival its paths missed by up to 92 ps at global route on R26's layout (to l1req_valid).
+proc ungated_nets {root} {
+  set found [dict create]
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      # The blocks' own trunk is no tap for a flop
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+          || [string match macro_clock* [$inst getName]]} {
+        continue
+      }
+      set next [output_net $inst]
+      if {$next eq "NULL" || [dict exists $found $next]} {
+        continue
+      }
+      set arrival [get_property [get_pins [$inst getName]/[[[$inst getMaster] findMTerm Y] getName]] arrival_max_rise]
+      if {[timed $arrival]} {
+        dict set found $next $arrival
+        lappend queue $next
+      }
+    }
+  }
+  return $found
+}
+if {[llength $early_flops] > 0} {
+  set flop_mean [mean_flop_arrival]
+  foreach entry $early_flops {
+    lassign $entry iterm root pin least most
+    lassign [[$iterm getInst] getLocation] x y
+    set nets [ungated_nets $root]
+    set target [expr {($least + $most) / 2.0}]
+    set tried {}
+    set lead 0.0
+    # The wire from the net to the pin adds to the driver's arrival: start with 10 ps, then use the
+    # last try's
+    set extra 10.0
+    for {set attempt 0} {$attempt < 5} {incr attempt} {
+      set best ""
+      set best_cost 1e30
+      dict for {net arrival} $nets {
+        if {$net in $tried} {
+          continue
+        }
+        set error [expr {abs($flop_mean - $arrival - $extra - $target)}]
+        set inside [expr {$error <= ($most - $least) / 2.0 - 5}]
+        set cost [expr {$inside ? [distance $net $x $y] : 1e12 + $error}]
+        if {$cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lappend tried $best
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $best
+      estimate_parasitics -placement
+      set arrival [get_property $pin arrival_max_rise]
+      set lead [expr {$flop_mean - $arrival}]
+      if {$lead >= $least && $lead <= $most} {
+        break
+      }
+      set extra [expr {$arrival - [dict get $nets $best]}]
+    }
+    if {$lead < $least || $lead > $most} {
+      error [format "clock: no tree net gives %s a lead of %s to %s ps (%.1f ps at the last try)" \
+        [get_full_name $pin] $least $most $lead]
+    }
+    puts [format "clock: %s on %s, %.1f ps ahead of the flops" [get_full_name $pin] [[$iterm getNet] getName] $lead]
+  }
 }
 
 # Legalise the tree's buffers
