@@ -59,6 +59,23 @@ set plan(early_clock_tree) clk
 # leaves 30 ps for routing.
 set plan(clock_skew_window) {clk 70}
 
+# Gate a branch at its leaves where its flops arrive 200 ps or more after the gate's clock pin (see
+# the tree stage). On R26's tree the gates of the coalescer's lines, the operand registers and the
+# writeback outputs lay 312 to 421 ps above their flops, and the L1 return's data gate 141 ps.
+set plan(leaf_gate_depth) 200
+
+# Flops clocked ahead of the tree, as {instance pattern, least and most lead over the mean flop
+# arrival in ps}. The core reset synchroniser's output register drives the synchronous resets of the
+# top's registers and the coalescer's line gate enables all over the die; from the mean arrival its
+# paths missed by up to 92 ps at global route (to l1req_valid, run R26). Its input comes from the
+# synchroniser's first stage beside it, which the lead leaves with 750 ps or more.
+set plan(early_clock_flops) {{u_reset.u_core_sync.q* 170 230}}
+
+# Keep hold repair off the nets of paths within 150 ps of the stage's setup margin (see the hold
+# script): its delay cells on the stems of the reset synchroniser's output, op_valid and l1rsp_valid
+# cost the top 13.5 ns of setup TNS after the tree (run R27, trial B)
+set plan(hold_spares_setup) 150
+
 # Route the clock nets on M6 and M7. On M4 to M7, global route took the tree's nets round the
 # congested west strip and channels: on the tree stage's database of R18 the core clock's flops
 # came out at 857.5 to 1,038.6 ps (879.6 mean at the tree stage), and the first timing read -175.0
