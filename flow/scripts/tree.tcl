@@ -544,6 +544,48 @@ if {![info exists trimmed]} {
   trim_skew
 }
 
+# Connect a clock input to the net, of those given with their drivers' arrivals, nearest to (x, y)
+# among those whose arrival puts the clock pin between the least and the most lead over the mean
+# flop arrival. Try up to five nets, each time counting the wire from the last try (extra, in ps,
+# before the first), and return the lead reached.
+proc connect_for_lead {iterm pin nets x y flop_mean least most extra} {
+  set target [expr {($least + $most) / 2.0}]
+  set tried {}
+  set lead 0.0
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    set best ""
+    set best_cost 1e30
+    dict for {net arrival} $nets {
+      if {$net in $tried} {
+        continue
+      }
+      set error [expr {abs($flop_mean - $arrival - $extra - $target)}]
+      set inside [expr {$error <= ($most - $least) / 2.0 - 5}]
+      set cost [expr {$inside ? [distance $net $x $y] : 1e12 + $error}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lappend tried $best
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $best
+    estimate_parasitics -placement
+    set arrival [get_property $pin arrival_max_rise]
+    set lead [expr {$flop_mean - $arrival}]
+    if {$lead >= $least && $lead <= $most} {
+      break
+    }
+    set extra [expr {$arrival - [dict get $nets $best]}]
+  }
+  return $lead
+}
+
 # Drive each macro clock pin through its own buffer beside the macro, outside the edge that holds
 # the pin, from the tree net that gives the lead over the flops, the nearest such net first. The
 # SRAMs need 50 ps of input hold, and an early clock gives it without buffers on their inputs and
@@ -590,38 +632,7 @@ foreach entry $early_pins {
       $buffer_iterm connect $output_net
     }
   }
-  set extra 30.0
-  set tried {}
-  set lead 0.0
-  for {set attempt 0} {$attempt < 5} {incr attempt} {
-    set best ""
-    set best_cost 1e30
-    dict for {net arrival} $nets {
-      if {$net in $tried} {
-        continue
-      }
-      set error [expr {abs($flop_mean - $arrival - $extra - $lead_target)}]
-      set inside [expr {$error <= ($lead_max - $lead_min) / 2.0 - 5}]
-      set cost [expr {$inside ? [distance $net $x $y] : 1e12 + $error}]
-      if {$cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-      }
-    }
-    if {$best eq ""} {
-      break
-    }
-    lappend tried $best
-    $input disconnect
-    $input connect $best
-    estimate_parasitics -placement
-    set arrival [get_property $pin arrival_max_rise]
-    set lead [expr {$flop_mean - $arrival}]
-    if {$lead >= $lead_min && $lead <= $lead_max} {
-      break
-    }
-    set extra [expr {$arrival - [dict get $nets $best]}]
-  }
+  set lead [connect_for_lead $input $pin $nets $x $y $flop_mean $lead_min $lead_max 30.0]
   puts [format "clock: %s on %s through %s, %.1f ps ahead of the flops" \
     [get_full_name $pin] [[$input getNet] getName] $name $lead]
 }
@@ -662,43 +673,8 @@ if {[llength $early_flops] > 0} {
     lassign $entry iterm root pin least most
     lassign [[$iterm getInst] getLocation] x y
     set nets [ungated_nets $root]
-    set target [expr {($least + $most) / 2.0}]
-    set tried {}
-    set lead 0.0
-    # The wire from the net to the pin adds to the driver's arrival: start with 10 ps, then use the
-    # last try's
-    set extra 10.0
-    for {set attempt 0} {$attempt < 5} {incr attempt} {
-      set best ""
-      set best_cost 1e30
-      dict for {net arrival} $nets {
-        if {$net in $tried} {
-          continue
-        }
-        set error [expr {abs($flop_mean - $arrival - $extra - $target)}]
-        set inside [expr {$error <= ($most - $least) / 2.0 - 5}]
-        set cost [expr {$inside ? [distance $net $x $y] : 1e12 + $error}]
-        if {$cost < $best_cost} {
-          set best $net
-          set best_cost $cost
-        }
-      }
-      if {$best eq ""} {
-        break
-      }
-      lappend tried $best
-      if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-      }
-      $iterm connect $best
-      estimate_parasitics -placement
-      set arrival [get_property $pin arrival_max_rise]
-      set lead [expr {$flop_mean - $arrival}]
-      if {$lead >= $least && $lead <= $most} {
-        break
-      }
-      set extra [expr {$arrival - [dict get $nets $best]}]
-    }
+    # The wire from the net to the pin adds to the driver's arrival: 10 ps at the first try
+    set lead [connect_for_lead $iterm $pin $nets $x $y $flop_mean $least $most 10.0]
     if {$lead < $least || $lead > $most} {
       error [format "clock: no tree net gives %s a lead of %s to %s ps (%.1f ps at the last try)" \
         [get_full_name $pin] $least $most $lead]
