@@ -21,7 +21,7 @@ repair_timing -setup -setup_margin $margin(cts) -repair_tns 100
 report_cell_kinds cts_setup
 
 # Repair hold at both corners
-repair_hold_sparing_setup $margin(cts)
+repair_hold_sparing_setup $margin(cts) 0
 report_cell_kinds cts_hold
 
 # Legalise and check. The hold buffers of the east inputs overfill the margin beside the beat

@@ -33,7 +33,7 @@ global_route -end_incremental -congestion_report_file [report_file global_route.
 # Repair setup with the stage margin, then hold
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $margin(route) -repair_tns 100
-repair_hold_sparing_setup $margin(route)
+repair_hold_sparing_setup $margin(route) 1
 global_route -start_incremental
 detailed_placement -max_displacement {60 10}
 global_route -end_incremental -congestion_report_file [report_file global_route.congestion_timing.rpt]

@@ -42,7 +42,11 @@ proc setup_critical_nets {margin} {
 # that it repairs: held off only below the stage margin of 30 ps, it still put 174 ps of delay
 # cells on the reset synchroniser's output, whose paths had more than that margin, and setup TNS
 # went from -15.1 to -21.9 ns (run R27, trial C).
-proc repair_hold_sparing_setup {margin} {
+#
+# mend: whether to mend the endpoints left afterwards (see below). The repair after the tree does
+# not: its 362 cells there, judged on estimated wires, went into a global route whose setup repair
+# ended at -134.7 ps, against -61.3 ps from the same tree without them (run R27, trial D).
+proc repair_hold_sparing_setup {margin mend} {
   global plan
   if {![info exists plan(hold_spares_setup)]} {
     repair_hold
@@ -58,7 +62,9 @@ proc repair_hold_sparing_setup {margin} {
   foreach net $held {
     $net setDoNotTouch 0
   }
-  mend_hold_endpoints
+  if {$mend} {
+    mend_hold_endpoints
+  }
 }
 
 # Mend the hold endpoints that the held nets leave, each with one cell in front of its pin alone, so
