@@ -309,6 +309,17 @@ without macros.
      - slice 0 router markers
      - 
      - `R26 <R26_rtl_mends_and_rebuild.rst>`_
+   * - R27
+     - top (slice rebuilt beside it)
+     - 9cf6d2f, M = 2 (RTL of 01dd777)
+     - the deep gated branches gated at their leaves, the reset synchroniser's output clocked early, hold repair kept off setup-critical nets and its endpoints mended one by one; trials A to D from R26's placement; the top under make to global route twice (02b34ba: stopped at the gate; 9cf6d2f: passed it, detailed route started and not ended)
+     - top -143.5 after the tree (trial D and run 2), -178.5 at global route (run 1), -61.5 at global route (run 2)
+     - top -7.20 after the tree, -1.47 at global route (run 2)
+     - top -41.7 fast at global route (run 2)
+     - 0 (top)
+     - 
+     - 
+     - `R27 <R27_top_leaf_gates_and_hold_repair.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -372,6 +383,13 @@ their own, with four to six threads, and its scratch sessions with two.
 R26 ran make on the working tree of 01dd777 from an empty build folder with
 eight threads (the slice's sign-off run with six), its bench and function
 checks with three and four, and its scratch sessions with two to four.
+R27's trials ran from a worktree on its own branch, in a build folder of
+its own with copies of R26's placed databases, with eight threads (the
+tree stages and the repair after them, trials A to C), six (trial D's
+repair after the tree and its global route) and two to four (scratch
+sessions); make ran the top in the working tree with eight threads, with
+the slice's views held (``make -o``), and the slice's stages beside it with
+eight.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes; it
 is a generated file. Its slice rows come from R18's final slice (the

@@ -86,3 +86,9 @@ tree and global route stages on the mended RTL (the congestion map from the
 global route stage that stopped at the detailed-route gate, with no
 overflow), scaled as above. ``geyser_vfu_final.png`` is still R25's, on the
 RTL before the mends.
+
+In run R27 ``geyser_vfu_cts.png`` and ``geyser_vfu_global_route.png`` were
+drawn again by the top's repair after the tree and its global route stage
+under make on commit ``9cf6d2f`` (the congestion map of the global route
+that passed the detailed-route gate, with no overflow), scaled as above.
+``geyser_vfu_place.png`` is R26's; R27's placement is the same database.

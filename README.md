@@ -14,12 +14,16 @@ RTL (the ring node's packet framing, the credit logic's vec4 rate at M = 2
 from an L1 that uses each credit up to two edges late, and the ring
 crossing's read data across a core reset), each with a bench test that
 fails before the mend, and set one gate of -70 ps at both levels from which
-detailed routing may start. It then rebuilt both levels under make from an
-empty build folder: the slice repeats every earlier figure, and the top,
-on the mended RTL, stops at that gate after global route at -172.1 ps, so
-the top has no routed layout of the current RTL. The figures of the top's
-route, ECO, final layout and sign-off run below are R22 to R25's, on the
-RTL before the mends (commit `0baccdc`). Before R26, both levels built
+detailed routing may start. On the mended RTL the top stopped at that gate
+after global route at -172.1 ps (R26). R27 moved the gating of the top's
+four deepest gated branches to their leaves, clocked the core reset
+synchroniser's output early, and kept hold repair off setup-critical nets;
+on commit `9cf6d2f` the top's global route ended at -61.5 ps of setup and
+-41.7 ps of hold after repair, within the gate, with no overflow, and make
+started its detailed route, which had not ended when the session did
+(R27). The top has no routed layout of the current RTL, so the
+figures of its route, ECO, final layout and sign-off run below are R22 to
+R25's, on the RTL before the mends (commit `0baccdc`). Before R26, both levels built
 under make from an empty build folder (R24), and `make signoff` ran every
 level's stages, both `signoff run`s and every check of the project (R25,
 on R24's build folder). The slice is routed to GDS without a router, DRC
@@ -51,7 +55,11 @@ of each run is in [runs/](runs/README.rst).
 
 ## Targets and results
 
-R26 ran make on commit `01dd777`, which holds the mended RTL and the gate:
+R27 ran make for the top on commit `02b34ba` (run 1, from its floorplan)
+and on commit `9cf6d2f` (run 2, from its tree stage), to global route, with
+the slice's views held as they were while the slice's own stages were
+rebuilt beside it with the same figures and views; the top's figures
+after placement are R27's. R26 ran make on commit `01dd777`, which holds the mended RTL and the gate:
 the slice's figures of every stage and its sign-off run equal R15's and
 R18's, and the top's figures through global route on the mended RTL are
 R26's; the function figures come from R26's bench on that commit. The
@@ -81,7 +89,7 @@ floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) (R19); -38.0 ps at global route after repair with the slices' lead window lowered (TNS -0.74 ns; hold -13.1 ps, -38.7 ps at FF) (R20); -152.4 ps extracted without the ECO (`signoff run`, 391 of 23,757 endpoints; hold -83.1 ps at SS, -76.6 ps at FF) (R21, trial Y); under make with the plan of `4a8c972`, -50.1 ps at global route after repair (hold -4.5 ps, -9.2 ps at FF) (R21); under make, -112.3 ps extracted after detailed route (hold -78.4 ps, -65.5 ps at FF), -110.1 ps after the ECO (`signoff run`, 190 of 23,757 endpoints; hold +13.0 ps at SS, -1.3 ps at FF on one endpoint) (R22); the ECO with each slice's clock trimmed: -94.9 ps in its edit session, -411.7 ps extracted after its reroute (hold +13.4 ps at SS, -6.5 ps at FF in the final stage; no sign-off run) (R23); its `signoff run`: -411.7 ps on 431 of 23,757 endpoints (TNS -39.0 ns), -160.1 ps at TT, -20.8 ps at FF; hold +0.1 ps at FF (R25); on the mended RTL, -42.4 ps placed, -267.9 ps after the tree and its repair, -172.1 ps at global route after repair (TNS -10.6 ns; hold -7.6 ps at FF), where the flow stops (R26) | R15, R18, R19, R20, R21, R22, R23, R25, R26 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) (R19); -38.0 ps at global route after repair with the slices' lead window lowered (TNS -0.74 ns; hold -13.1 ps, -38.7 ps at FF) (R20); -152.4 ps extracted without the ECO (`signoff run`, 391 of 23,757 endpoints; hold -83.1 ps at SS, -76.6 ps at FF) (R21, trial Y); under make with the plan of `4a8c972`, -50.1 ps at global route after repair (hold -4.5 ps, -9.2 ps at FF) (R21); under make, -112.3 ps extracted after detailed route (hold -78.4 ps, -65.5 ps at FF), -110.1 ps after the ECO (`signoff run`, 190 of 23,757 endpoints; hold +13.0 ps at SS, -1.3 ps at FF on one endpoint) (R22); the ECO with each slice's clock trimmed: -94.9 ps in its edit session, -411.7 ps extracted after its reroute (hold +13.4 ps at SS, -6.5 ps at FF in the final stage; no sign-off run) (R23); its `signoff run`: -411.7 ps on 431 of 23,757 endpoints (TNS -39.0 ns), -160.1 ps at TT, -20.8 ps at FF; hold +0.1 ps at FF (R25); on the mended RTL, -42.4 ps placed, -267.9 ps after the tree and its repair, -172.1 ps at global route after repair (TNS -10.6 ns; hold -7.6 ps at FF), where the flow stops (R26); with the deep gated branches gated at their leaves, the reset synchroniser's output clocked 219.5 ps early and hold repair kept off setup-critical nets, -143.5 ps after the tree and its repair (TNS -7.2 ns), and at global route after repair -178.5 ps with the hold endpoints also mended after the tree (run 1), and -61.5 ps with them mended at global route alone (TNS -1.47 ns; hold -9.3 ps, -41.7 ps at FF; run 2), which passes the gate; its detailed route had not ended when the session did (R27) | R15, R18, R19, R20, R21, R22, R23, R25, R26, R27 |
 | return latency, last beat to first writeback | 11 cycles at most | 11 cycles (`FIGURE return_latency`; R13: 9, before the credit logic's mend) | bench `test=workload`, R26 |
 | coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 with the L1 using each credit one, two or three edges after it is granted (`FIGURE vec4_cycles`, the worst of the three); 8 at M = 4 | bench `test=workload`, R26 |
 | merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
@@ -124,6 +132,11 @@ Closed:
 - The clock report measures each clock apart, and the tree stage trims a
   clock's spread to the plan's window: the top's core clock at 82.7 ps at
   the tree stage (R18).
+- The tree stage gates a deep gated branch at its leaves and clocks named
+  flops early where a level's plan asks, and hold repair after the tree and
+  at global route can keep off setup-critical nets and mend the endpoints
+  left one by one; at the top these took the reset synchroniser, the clock
+  gate enables and the L1 return's hold cells off the worst paths (R27).
 - The merge width of 2, which brings the slice nearest its estimate (R12,
   R13).
 - Coverage and mutants of both levels in CI (at M = 2, lines 99.8% and
@@ -141,16 +154,18 @@ Closed:
 Open (each stands in `signoff/pending`):
 - The detailed-route gate: the flow starts detailed routing at both levels
   from -70 ps of setup or hold slack after repair at global route, not
-  from -20 ps. The slice's global route reaches -63.9 ps (R15, R24, R26).
-  The top's, on the mended RTL, reaches -172.1 ps, so its flow stops there
-  (R26): the core reset synchroniser, clocked at 940 ps on the register
-  tree, misses the coalescer's line gates, clocked at 382 ps, and the
-  credit registers and reset-gated outputs on the same net; and the L1
-  return's inputs miss `in_select` through hold cells, whose deficit on
-  port paths grows with the tree's depth (mean flop arrival 928.2 ps,
-  R24: 878.3 ps). The line gates are clocked about 550 ps ahead of that
-  mean, which leaves their enables too little time from the slices'
-  `addr_valid` as well, so their subtrees need to be shallower.
+  from -20 ps. The slice's global route reaches -63.9 ps (R15, R24, R26,
+  R27). The top's, on the mended RTL, reached -172.1 ps
+  in R26; with the gating of its four deepest gated branches moved to their
+  leaves, the core reset synchroniser's output clocked 219.5 ps early, and
+  hold repair kept off the nets of setup-critical paths, it reaches -61.5
+  ps of setup and -41.7 ps of hold at FF (R27, run 2), within the gate, and
+  its detailed route has started. The worst paths left are the coalescer's
+  heads to `base_carry` and `base_line`, and its compare of the base line
+  with every lane's line along the west strip (`base_line` to
+  `match_held`), 163 endpoints in all. In run 1, with hold endpoints also mended after the tree,
+  the same paths ended at -178.5 ps; why those cells cost that much at
+  global route was not traced.
 - Slice timing after extraction and the ECO: -78.5 ps on the cone from
   the writeback command register to lane 3's converter, launched from an
   ungated flop that the tree clocks about 90 ps after the converter's gated
