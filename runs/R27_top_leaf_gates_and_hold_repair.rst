@@ -55,7 +55,8 @@ Changes
 - Hold repair after the tree and at global route
   (``plan(hold_spares_setup)``, 150 ps at the top, ``flow/scripts/hold.tcl``):
   the nets of paths within the stage's setup margin plus 150 ps are held
-  while ``repair_timing -hold`` runs, and the hold endpoints that this
+  while ``repair_timing -hold`` runs. At global route, and after the tree
+  as well on commit ``02b34ba`` (run 1), the hold endpoints that this
   leaves are then mended one by one with a cell in front of the pin alone,
   stepped up while setup stays met.
 - The clock report judges the slew at every gate's clock pin, and lists
@@ -241,8 +242,9 @@ after it byte-identical to trial D's (which ran at six threads); global
 route repeated trial D's figures up to its hold repair. No overflow. At
 -61.5 ps of setup and -41.7 ps of hold the top passed the -70 ps gate for
 the first time on the mended RTL (R26: -172.1 ps), and make started its
-detailed route at 01:00. The session ended before the route did, so the
-top has no routed layout of this RTL yet. The worst groups at the end of
+detailed route. The route was still running when this record was
+written, and the end of a session stops it, so the top has no routed
+layout of this RTL yet. The worst groups at the end of
 global route (a scratch session with the global router's parasitics):
 
 .. code-block:: text
@@ -263,33 +265,41 @@ global route (a scratch session with the global router's parasitics):
 The slice beside the top
 ------------------------
 
-The new scripts are inputs of the slice's stages too. ``make slice-abstract
-THREADS=8`` on commit ``a711324`` rebuilt the slice's tree stage and the
-repair after it byte for byte, and its global route with the same figures
-(-63.9 ps, TNS -417.6 ps, hold +13.0 ps, 635 s) but a database whose bytes
-differ, so make ran its detailed route again (1,295 s): that database came
-out byte-identical to R26's, and the ECO, the final stage and the views
-were left as they were. On commit ``9cf6d2f`` the same target ran again
-beside run 2: the tree stage and the repair after it byte for byte again,
-global route with the same figures (646 s) and other bytes, and detailed
-route with the same figures (-63.9 ps, TNS -418.0 ps, no routing
-violation, 1,280 s) but, this time, a database whose bytes differ, so make
-ran the ECO (-78.5 ps, TNS -382.3 ps, hold +21.8 ps slow and +1.0 ps
-fast, as in R18), the final stage (-78.5 ps, TNS -364.3 ps; hold +10.4 ps
-slow, -6.4 ps fast) and the three views again. The views came out with
-the same content: the top's floorplan signature, which reads them,
-computed again after the run, equals the one that run 2 started from. The
-slice's global route, and once its detailed route, are not repeatable byte
-for byte at a fixed thread count, while their figures and the views are.
-The slice's sign-off run was not run again on the rebuilt final stage.
+The new scripts are inputs of the slice's stages too, so make rebuilt
+the slice from its tree stage three times, with eight threads:
+
+- Commit ``a711324`` (worktree test first): the tree stage and the repair
+  after it came out byte-identical to R26's; global route gave the same
+  figures (-63.9 ps, TNS -417.6 ps, hold +13.0 ps, 635 s) in a database
+  whose bytes differ, so make started the detailed route again; it was
+  stopped when the hold script changed.
+- Commit ``02b34ba``: the repair after the tree and global route again
+  with the same figures (628 s), and the detailed route with the same
+  figures (-63.9 ps, TNS -418.0 ps, no routing violation, 1,295 s) in a
+  database byte-identical to R26's, so the ECO, the final stage and the
+  views were left as they were.
+- Commit ``9cf6d2f``, beside run 2: the same figures through global route
+  (646 s) and detailed route (1,280 s), but this time the routed database's
+  bytes differ, so make ran the ECO (-78.5 ps, TNS -382.3 ps, hold +21.8 ps
+  slow and +1.0 ps fast, as in R18), the final stage (-78.5 ps, TNS -364.3
+  ps; hold +10.4 ps slow, -6.4 ps fast) and the three views again. The
+  views came out with the same content: the top's floorplan signature,
+  which reads them, computed again after the run, equals the one that run
+  2 started from.
+
+The slice's global route, and once its detailed route, are not repeatable
+byte for byte at a fixed thread count, while their figures and the views
+are. The slice's sign-off run was not run again on the rebuilt final
+stage.
 
 Not done, and weaknesses
 ------------------------
 
-- The top has no detailed route on the mended RTL: run 2 passed the gate at global route (-61.5 ps setup,
-  -41.7 ps hold) and its detailed route was still running when the session
-  ended, so the top has no routed or final layout, no ECO, no sign-off run
-  and no project check of its final layout on the current RTL.
+- The top has no detailed route on the mended RTL: run 2 passed the gate
+  at global route (-61.5 ps setup, -41.7 ps hold) and its detailed route
+  was still running when this record was written, so the top has no routed
+  or final layout, no ECO, no sign-off run and no project check of its
+  final layout on the current RTL.
 - The coalescer's base line is compared with every lane's line along the
   west strip in one cycle, through about 600 ps of wire buffers. Neither
   the placement of the compares nor a copy of the base line nearer each
@@ -306,9 +316,9 @@ Not done, and weaknesses
 - The leaf gates' enables run from one driver to 80 to 107 gates across
   the die; the operand gate's enable from ``op_valid`` missed by 3.5 ps at
   run 1's global route and is not among the failing paths of run 2's.
-- The early reset output was judged at the slow corner alone; its hold at
-  the fast corner and the crossings check of the sign-off command have
-  not run on it.
+- The early reset output's lead was set at the slow corner alone (the
+  stages after it repair hold at both corners), and the sign-off command's
+  crossings check has not run on it.
 - The leaf gates' copies and the early flop have not been through
   ``signoff run`` (no final layout), nor through the project's scan-shift
   simulation, whose clock gate model covers any ICG master.
