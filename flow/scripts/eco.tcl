@@ -69,6 +69,8 @@ proc time_corners {database spef} {
       "read_constraints" \
       "set_propagated_clock \[all_clocks\]" \
       "report_timing_summary $name" \
+      [string map [list NAME $name] {write_report NAME.slack [format "setup %.1f hold %.1f"\
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]}] \
       "report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file $name.electrical.rpt]"]
     if {![file exists [report_file $name.electrical.rpt]]} {
       error "check: the $corner session of $database wrote no electrical report"
@@ -77,6 +79,50 @@ proc time_corners {database spef} {
     puts "check: $name [dict get $counts slew] slew, [dict get $counts capacitance] capacitance,\
       [dict get $counts fanout] fanout violations"
   }
+}
+
+# Worst setup and hold slack of a corner's timing session, in ps, and stop on a report that does not
+# hold them
+proc read_slack {report} {
+  if {![file exists $report]} {
+    error "check: $report does not exist"
+  }
+  set handle [open $report]
+  set text [string trim [read $handle]]
+  close $handle
+  if {![regexp {^setup (-?[0-9]+\.[0-9]+) hold (-?[0-9]+\.[0-9]+)$} $text -> setup hold]} {
+    error "check: unexpected slack report $report: $text"
+  }
+  return [list $setup $hold]
+}
+
+# The least of a database's setup and hold slack over both corners, in ps
+proc least_slack {database} {
+  set least {}
+  foreach corner {slow fast} {
+    foreach slack [read_slack [report_file $database.$corner.slack]] {
+      if {$least eq "" || $slack < $least} {
+        set least $slack
+      }
+    }
+  }
+  return $least
+}
+
+# Count the markers of a router's violation report
+proc count_markers {report} {
+  if {![file exists $report]} {
+    error "check: $report does not exist"
+  }
+  set markers 0
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $handle
+  return $markers
 }
 
 # Nets that the router must wire
@@ -117,6 +163,14 @@ if {$step eq "stage"} {
     error "check: $unparsed failed for another reason: $message"
   }
   puts "check: bad electrical report refused, $message"
+  set unparsed [file join $project tests cases eco_slack_unparsed slow.slack]
+  if {![catch {read_slack $unparsed} message]} {
+    error "check: $unparsed was read as $message"
+  }
+  if {![string match "check: unexpected slack report*" $message]} {
+    error "check: $unparsed failed for another reason: $message"
+  }
+  puts "check: bad slack report refused, $message"
 
   # Time the routed database
   extract 5_route $before_spef
@@ -138,6 +192,24 @@ if {$step eq "stage"} {
   set eco_spef [file join $build eco.spef]
   extract 5_eco $eco_spef
   time_corners 5_eco $eco_spef
+
+  # Keep the routed database where the ECO left the layout worse than it found it: a lower least
+  # slack over setup and hold at both corners, or more router violations. On R22's top route the
+  # ECO met hold but left 956 router violations against the route's 110, and on R24's route it
+  # ended at -411.7 ps of setup (run R25), both taken into the final stage.
+  set before [least_slack 5_route]
+  set after [least_slack 5_eco]
+  set markers_before [count_markers [report_file route.drc.rpt]]
+  set markers_after [count_markers [report_file eco.drc.rpt]]
+  puts "timing: least slack $before ps and $markers_before routing violations after the route,\
+    $after ps and $markers_after after the ECO"
+  if {$after < $before || $markers_after > $markers_before} {
+    file copy -force [file join $build 5_eco.odb] [file join $build 5_eco_rejected.odb]
+    file copy -force [file join $build 5_route.odb] [file join $build 5_eco.odb]
+    file copy -force $before_spef $eco_spef
+    puts "stage: the ECO's result is worse than the route's, kept as 5_eco_rejected.odb;\
+      5_eco.odb is the routed database"
+  }
   puts "stage: eco done after [expr {[clock seconds] - $stage_start}] s"
   exit
 }
@@ -196,15 +268,7 @@ if {$step eq "route"} {
   puts "check: $violations antenna violations after $round repair rounds"
 
   # Count what the router's checker left
-  set markers 0
-  set handle [open [report_file eco.drc.rpt]]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $handle
-  puts "check: $markers routing violations"
+  puts "check: [count_markers [report_file eco.drc.rpt]] routing violations"
 
   # Count the nets that the router left without wires
   set unrouted 0
