@@ -320,6 +320,17 @@ without macros.
      - 
      - 
      - `R27 <R27_top_leaf_gates_and_hold_repair.rst>`_
+   * - R28
+     - top (slice's ECO and checks beside it)
+     - b667c18 and 8394299, M = 2 (RTL of 01dd777)
+     - the top's detailed route under make from R27's global route; the ECO keeps the routed database where its result is worse; the top's ECO edits and reroute, stopped by the machine's replacement in the reroute's twelfth iteration
+     - top -61.5 at the route stage (global router's parasitics), -233.1 extracted after detailed route, -181.3 in the ECO's edit session before hold repair; slice -78.5 extracted (as R18)
+     - top -1.99 at the route stage, -50.19 extracted
+     - top -117.3 slow and -86.4 fast extracted; +2.9 slow and -4.6 fast in the ECO's edit session
+     - 
+     - top 263 router markers after detailed route; the ECO's reroute 3,765 after its eleventh iteration
+     - 
+     - `R28 <R28_top_route_and_eco_on_the_mended_rtl.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -390,9 +401,13 @@ repair after the tree and its global route) and two to four (scratch
 sessions); make ran the top in the working tree with eight threads, with
 the slice's views held (``make -o``), and the slice's stages beside it with
 eight.
+R28 ran make in the working tree with twelve threads for the top (its
+detailed route on b667c18, its ECO on 8394299), and the slice's ECO with
+eight and its GDS, clock report, sign-off run and checks with three.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes; it
-is a generated file. Its slice rows come from R18's final slice (the
-slice's sign-off runs of R22, R25 and R26 wrote the same figures), and its
+is a generated file. Its slice rows come from the slice's sign-off run
+of R28 on the slice rebuilt in R27 (R18's layout figures; the bench and
+power figures follow the mended RTL), and its
 top rows from the top's final layout that make built in R25, with R23's
 ECO, on the RTL before R26's mends.
