@@ -79,10 +79,13 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sig
 	@cp $(BUILD)/$(1)/synth/reports/asap7/$(1)/base/synth_stat.txt $(BUILD)/$(1)/reports/1_synth.stat.txt
 endef
 
+# The fitted layer RC, an input of a level whose plan sources it
+layer_rc_of = $(if $(shell grep -s -l '^set plan(layer_rc) 1' $(FLOW_DIR)/$(1)/plan.tcl),$(FLOW_DIR)/setup/layer_rc.tcl)
+
 # One openroad stage: level, database, previous database, script, extra inputs
 define stage_rules
 $(BUILD)/$(1)/$(2).sig: $(BUILD)/$(1)/$(3) $(BUILD)/$(1)/setup/technology.tcl $(5) FORCE
-	$$(call signature,$(BUILD)/$(1)/$(3) $(BUILD)/$(1)/setup/technology.tcl $(5) $(FLOW_DIR)/scripts/$(4).tcl $(STAGE_COMMON) $(FLOW_DIR)/$(1)/plan.tcl $(SDC_INPUTS_$(1)))
+	$$(call signature,$(BUILD)/$(1)/$(3) $(BUILD)/$(1)/setup/technology.tcl $(5) $(FLOW_DIR)/scripts/$(4).tcl $(STAGE_COMMON) $(FLOW_DIR)/$(1)/plan.tcl $(SDC_INPUTS_$(1)) $(call layer_rc_of,$(1)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
 	$$(call run_stage,$(1),$(2),$(4))
@@ -123,7 +126,7 @@ $(foreach level,vfu_slice geyser_vfu,$(eval $(call final_rules,$(level))))
 # after them if any missed a limit, and then leaves no report, so that it runs again.
 define clock_rules
 $(BUILD)/$(1)/reports/$(2).clock.rpt: $(BUILD)/$(1)/$(2).odb $(3) $(FLOW_DIR)/scripts/clock_report.tcl $(FLOW_DIR)/stages.tcl \
-  $(PROJECT)/tests/cases/clock_tight_skew/limits.tcl
+  $(PROJECT)/tests/cases/clock_tight_skew/limits.tcl $(call layer_rc_of,$(1))
 	@failed=""; \
 	for corner in slow fast typ; do \
 	  $$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk clock-corner CLOCK_LEVEL=$(1) CLOCK_STAGE=$(2) CLOCK_CORNER=$$$$corner \

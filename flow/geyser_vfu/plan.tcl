@@ -213,3 +213,12 @@ set plan(eco_block_clock_masters) {vfu_slice}
 # whose reroute ended at 956 violations against the route's 110. The slice's plan does not ask for
 # it yet, so that its ECO stage stays as run.
 set plan(eco_swap_in_place) 1
+
+# Estimate wires with the layer RC fitted to the slice's extraction (flow/setup/layer_rc.tcl, M2 to
+# M6 and their vias; M7 keeps the kit's). With the kit's RC the top's global route read -61.5 ps of
+# setup and its extracted route -233.1 ps, with hold at -117.3 ps, mostly from clock branches that
+# the tree stage balanced on wires that extract heavier: the capture branch of the worst path came
+# out about 110 ps early against its launch (run R28). The kit's RC puts 23.4% of the top's routed
+# nets within 10% of extracted capacitance, most of the rest under it, and the fit 41.7% (run
+# R25). The slice's plan does not ask for it yet, so that its stages stay as run.
+set plan(layer_rc) 1

@@ -8,8 +8,7 @@ set corner $::env(CORNER)
 set clock_tree_built 1
 read_db [file join $build $stage.odb]
 read_timing $corner
-source $tech(set_rc)
-set_wire_rc -clock -layer M5
+source_rc
 if {[file exists [file join $build $stage.spef]]} {
   read_parasitics [file join $build $stage.spef]
 } elseif {[string match 5_* $stage]} {

@@ -106,6 +106,17 @@ proc read_constraints {} {
   }
 }
 
+# Set the layer RC of the estimates: the kit's, and over it the fit to this block's extraction
+# where the plan asks for it
+proc source_rc {} {
+  global tech plan project
+  source $tech(set_rc)
+  if {[info exists plan(layer_rc)] && $plan(layer_rc)} {
+    source [file join $project flow setup layer_rc.tcl]
+  }
+  set_wire_rc -clock -layer M5
+}
+
 # Load the previous stage's database, with the slow corner unless others are named. Once the tree
 # is built (a stage sets clock_tree_built), the SDC counts the port budgets from the tree's mean
 # arrival and the clocks are propagated.
@@ -113,8 +124,7 @@ proc load_stage {name {corners slow}} {
   global build tech
   read_db [file join $build $name.odb]
   read_timing $corners
-  source $tech(set_rc)
-  set_wire_rc -clock -layer M5
+  source_rc
   read_constraints
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -17,9 +17,9 @@ RC_OUTPUT ?= $(PROJECT)/flow/setup/layer_rc.tcl
 RC_FIT_LEVELS ?= $(LEVEL)
 RC_RUN ?=
 # Layer RC that the capacitance check judges, and the one sourced after the platform's for the global
-# route's timing (empty: the platform's alone, as the flow has it)
+# route's timing: the fit where the level's plan sources it, as the flow does, else the platform's alone
 RC_LAYER_RC ?= $(RC_OUTPUT)
-GRT_LAYER_RC ?=
+GRT_LAYER_RC ?= $(if $(shell grep -s -l '^set plan(layer_rc) 1' $(PROJECT)/flow/$(LEVEL)/plan.tcl),$(RC_OUTPUT))
 RC_BAD_LIGHT ?= $(PROJECT)/tests/cases/rc_bad/light_layer_rc.tcl
 RC_BAD_HEAVY ?= $(PROJECT)/tests/cases/rc_bad/heavy_layer_rc.tcl
 
