@@ -331,6 +331,17 @@ without macros.
      - top 263 router markers after detailed route; the ECO's reroute 3,765 after its eleventh iteration
      - 
      - `R28 <R28_top_route_and_eco_on_the_mended_rtl.rst>`_
+   * - R29
+     - both
+     - 52396fe (slice), 68809ab and 6cc5f56 (top), M = 2 (RTL of 01dd777)
+     - both levels from an empty build folder; the top with the layer RC fitted to the slice's extraction; the global route stage's new session around a router stop
+     - slice as R24 (-78.5 extracted); top -79.3 placed, -165.4 after the tree, -82.5 at global route (stopped at the gate), all on the fitted RC
+     - top -3.49 at global route
+     - top -43.8 slow, -32.7 fast at global route
+     - 
+     - 
+     - 
+     - `R29 <R29_rebuild_with_the_fitted_layer_rc.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -404,6 +415,8 @@ eight.
 R28 ran make in the working tree with twelve threads for the top (its
 detailed route on b667c18, its ECO on 8394299), and the slice's ECO with
 eight and its GDS, clock report, sign-off run and checks with three.
+R29 ran make in the working tree from an empty build folder with eight
+threads for the slice (its sign-off run three) and twelve for the top.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes; it
 is a generated file. Its slice rows come from the slice's sign-off run
