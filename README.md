@@ -9,19 +9,17 @@ file. It is built in ASAP7 at 1.0 GHz as two levels: the lane-quad slice
 
 ![geyser_vfu after placement, run R26](runs/pictures/geyser_vfu_place.png)
 
-The design is **not signed off**. R26 mended three defects of the top's
-RTL (the ring node's packet framing, the credit logic's vec4 rate at M = 2
-from an L1 that uses each credit up to two edges late, and the ring
-crossing's read data across a core reset), each with a bench test that
-fails before the mend, and set one gate of -70 ps at both levels from which
-detailed routing may start. On the mended RTL the top stopped at that gate
-after global route at -172.1 ps (R26). R27 moved the gating of the top's
-four deepest gated branches to their leaves, clocked the core reset
-synchroniser's output early, and kept hold repair off setup-critical nets;
-on commit `9cf6d2f` the top's global route ended at -61.5 ps of setup and
--41.7 ps of hold after repair, within the gate, with no overflow, and make
-started its detailed route, which had not ended when the session did
-(R27). The top has no routed layout of the current RTL, so the
+The design is **not signed off**. This paragraph's figures come from runs
+R28 and R29 (flow of commits `b667c18` to `6cc5f56`). On the current RTL (the ring node, credit
+logic and ring crossing mended in R26), the slice is routed to GDS and its
+`signoff run` ends OPEN on 78.5 ps of setup, slew and its clock tree (R29,
+as R18). The top's detailed route on the kit's layer RC left 263 router
+violations and extracted at -233.1 ps of setup and -117.3 ps of hold
+against -61.5 ps at global route, and its ECO's reroute did not converge
+(R28, cut off by the machine's replacement). The top's plan now estimates
+wires with the layer RC fitted to the slice's extraction; with it the
+top's global route ends at -82.5 ps of setup and -43.8 ps of hold, past
+the -70 ps gate, so it has no route on the fitted RC (R29). The top has no final layout of the current RTL, so the
 figures of its route, ECO, final layout and sign-off run below are R22 to
 R25's, on the RTL before the mends (commit `0baccdc`). Before R26, both levels built
 under make from an empty build folder (R24), and `make signoff` ran every
@@ -89,7 +87,7 @@ floorplan is unchanged. The runs are described in [runs/](runs/README.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) (R19); -38.0 ps at global route after repair with the slices' lead window lowered (TNS -0.74 ns; hold -13.1 ps, -38.7 ps at FF) (R20); -152.4 ps extracted without the ECO (`signoff run`, 391 of 23,757 endpoints; hold -83.1 ps at SS, -76.6 ps at FF) (R21, trial Y); under make with the plan of `4a8c972`, -50.1 ps at global route after repair (hold -4.5 ps, -9.2 ps at FF) (R21); under make, -112.3 ps extracted after detailed route (hold -78.4 ps, -65.5 ps at FF), -110.1 ps after the ECO (`signoff run`, 190 of 23,757 endpoints; hold +13.0 ps at SS, -1.3 ps at FF on one endpoint) (R22); the ECO with each slice's clock trimmed: -94.9 ps in its edit session, -411.7 ps extracted after its reroute (hold +13.4 ps at SS, -6.5 ps at FF in the final stage; no sign-off run) (R23); its `signoff run`: -411.7 ps on 431 of 23,757 endpoints (TNS -39.0 ns), -160.1 ps at TT, -20.8 ps at FF; hold +0.1 ps at FF (R25); on the mended RTL, -42.4 ps placed, -267.9 ps after the tree and its repair, -172.1 ps at global route after repair (TNS -10.6 ns; hold -7.6 ps at FF), where the flow stops (R26); with the deep gated branches gated at their leaves, the reset synchroniser's output clocked 219.5 ps early and hold repair kept off setup-critical nets, -143.5 ps after the tree and its repair (TNS -7.2 ns), and at global route after repair -178.5 ps with the hold endpoints also mended after the tree (run 1), and -61.5 ps with them mended at global route alone (TNS -1.47 ns; hold -9.3 ps, -41.7 ps at FF; run 2), which passes the gate; its detailed route had not ended when the session did (R27) | R15, R18, R19, R20, R21, R22, R23, R25, R26, R27 |
+| core clock at SS 0.63 V 100 C | 1.0 GHz | slice: WNS +60.1 ps placed, -30.2 ps after the tree, -63.9 ps at global route (R15), -78.5 ps extracted after the ECO (`signoff run`, 11 of 12,857 endpoints, TNS -382 ps; hold +1.0 ps) (R18); top: -65.4 ps placed (ideal clocks; target -50 ps), -99.7 ps after the tree and its repair (hold +6.9 ps at FF), -77.7 ps at global route after repair (TNS -0.57 ns; hold -5.0 ps, -2.1 ps at FF; R18: -129.2 ps) (R19); -38.0 ps at global route after repair with the slices' lead window lowered (TNS -0.74 ns; hold -13.1 ps, -38.7 ps at FF) (R20); -152.4 ps extracted without the ECO (`signoff run`, 391 of 23,757 endpoints; hold -83.1 ps at SS, -76.6 ps at FF) (R21, trial Y); under make with the plan of `4a8c972`, -50.1 ps at global route after repair (hold -4.5 ps, -9.2 ps at FF) (R21); under make, -112.3 ps extracted after detailed route (hold -78.4 ps, -65.5 ps at FF), -110.1 ps after the ECO (`signoff run`, 190 of 23,757 endpoints; hold +13.0 ps at SS, -1.3 ps at FF on one endpoint) (R22); the ECO with each slice's clock trimmed: -94.9 ps in its edit session, -411.7 ps extracted after its reroute (hold +13.4 ps at SS, -6.5 ps at FF in the final stage; no sign-off run) (R23); its `signoff run`: -411.7 ps on 431 of 23,757 endpoints (TNS -39.0 ns), -160.1 ps at TT, -20.8 ps at FF; hold +0.1 ps at FF (R25); on the mended RTL, -42.4 ps placed, -267.9 ps after the tree and its repair, -172.1 ps at global route after repair (TNS -10.6 ns; hold -7.6 ps at FF), where the flow stops (R26); with the deep gated branches gated at their leaves, the reset synchroniser's output clocked 219.5 ps early and hold repair kept off setup-critical nets, -143.5 ps after the tree and its repair (TNS -7.2 ns), and at global route after repair -178.5 ps with the hold endpoints also mended after the tree (run 1), and -61.5 ps with them mended at global route alone (TNS -1.47 ns; hold -9.3 ps, -41.7 ps at FF; run 2), which passes the gate (R27); its detailed route: -61.5 ps at the route stage on the global router's parasitics, -233.1 ps extracted (hold -117.3 ps, -86.4 ps at FF), 263 router violations (R28); with the fitted layer RC, -79.3 ps placed, -165.4 ps after the tree, -82.5 ps at global route after repair (hold -43.8 ps, -32.7 ps at FF), stopped at the gate (R29) | R15, R18, R19, R20, R21, R22, R23, R25, R26, R27, R28, R29 |
 | return latency, last beat to first writeback | 11 cycles at most | 11 cycles (`FIGURE return_latency`; R13: 9, before the credit logic's mend) | bench `test=workload`, R26 |
 | coalesced vec4 FP32 fetch at one beat a cycle | 8 cycles at M = 4, 16 at M = 2 | 16 cycles at M = 2 with the L1 using each credit one, two or three edges after it is granted (`FIGURE vec4_cycles`, the worst of the three); 8 at M = 4 | bench `test=workload`, R26 |
 | merge width M | 2 to 4, nearest 25,000 slice instances | 2 | R12, R13 |
