@@ -158,7 +158,7 @@ Open (each stands in `signoff/pending`):
   leaves, the core reset synchroniser's output clocked 219.5 ps early, and
   hold repair kept off the nets of setup-critical paths, it reaches -61.5
   ps of setup and -41.7 ps of hold at FF (R27, run 2), within the gate, and
-  its detailed route has started. The worst paths left are the coalescer's
+  its detailed route ended at 263 router violations (R28). The worst paths left are the coalescer's
   heads to `base_carry` and `base_line`, and its compare of the base line
   with every lane's line along the west strip (`base_line` to
   `match_held`), 163 endpoints in all. In run 1, with hold endpoints also mended after the tree,
@@ -207,8 +207,8 @@ Open (each stands in `signoff/pending`):
   a trial outside the flow, but the trial's ECO then lost 125 ps on hold
   cells that it judged on estimated wires (R19), so the slice's plan does
   not ask for it yet.
-- The fitted RC reaches 47.6% of nets against 90%, and the flow does not use
-  it yet.
+- The fitted RC reaches 47.6% of nets against 90%. The top's plan uses it
+  since R29, where its global route stopped at the gate; the slice's does not.
 - New repair buffers have no supply connection until the final stage, which
   the placement check does not see.
 
