@@ -104,8 +104,16 @@ $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),4_tree,3
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),4_cts,4_tree.odb,cts,$(FLOW_DIR)/scripts/hold.tcl)))
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),5_global_route,4_cts.odb,global_route,$(FLOW_DIR)/scripts/hold.tcl)))
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),5_route,5_global_route.odb,route)))
-# Post-route ECO on the routed database, which the final stage reads
-$(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),5_eco,5_route.odb,eco)))
+# Post-route ECO on the routed database, which the final stage reads. A level whose plan sets
+# plan(eco) 0 takes its routed database into the final stage unchanged.
+eco_of = $(if $(shell grep -s -l '^set plan(eco) 0' $(FLOW_DIR)/$(1)/plan.tcl),,eco)
+define eco_copy_rules
+$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_route.odb
+	@echo "flow: $(1) takes 5_route.odb as 5_eco.odb, its plan runs no ECO"
+	@cp $$< $$@.new && mv $$@.new $$@
+endef
+$(foreach level,vfu_slice geyser_vfu,$(if $(call eco_of,$(level)),\
+  $(eval $(call stage_rules,$(level),5_eco,5_route.odb,eco)),$(eval $(call eco_copy_rules,$(level)))))
 $(foreach level,vfu_slice geyser_vfu,$(eval $(call stage_rules,$(level),6_final,5_eco.odb,final)))
 
 # Final views that the final stage writes beside its database, and the GDS stream
