@@ -92,3 +92,9 @@ drawn again by the top's repair after the tree and its global route stage
 under make on commit ``9cf6d2f`` (the congestion map of the global route
 that passed the detailed-route gate, with no overflow), scaled as above.
 ``geyser_vfu_place.png`` is R26's; R27's placement is the same database.
+
+In run R30 ``geyser_vfu_place.png``, ``geyser_vfu_cts.png`` and
+``geyser_vfu_global_route.png`` were drawn again by the top's placement,
+clock tree and global route stages under make on commit ``70cee84`` (the
+plan with the fitted layer RC; the congestion map after the global route
+stage's repairs), scaled as above.
