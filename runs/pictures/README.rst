@@ -98,3 +98,6 @@ In run R30 ``geyser_vfu_place.png``, ``geyser_vfu_cts.png`` and
 clock tree and global route stages under make on commit ``70cee84`` (the
 plan with the fitted layer RC; the congestion map after the global route
 stage's repairs), scaled as above.
+``geyser_vfu_final.png`` is R30's final layout of the top on the mended RTL,
+which the final stage saves as ``build/geyser_vfu/reports/geyser_vfu.final.png``,
+scaled like the placement picture.
