@@ -342,6 +342,17 @@ without macros.
      - 
      - 
      - `R29 <R29_rebuild_with_the_fitted_layer_rc.rst>`_
+   * - R30
+     - top (slice's checks beside it)
+     - 70cee84, M = 2 (RTL of 01dd777)
+     - the top from its floorplan with detailed routing allowed from -90 ps and no post-route ECO, to GDS; its sign-off run and the project's checks on both levels
+     - top -79.3 placed, -82.5 at global route and at the route stage, -258.5 extracted (-255.3 in sign-off); slice as R29
+     - top -3.50 at the route stage, -22.05 extracted (-33.14 in sign-off)
+     - top -69.4 slow, -64.4 fast in sign-off
+     - 0 at global route
+     - top 271 router markers after detailed route (267 in sign-off), 16 DRC markers, 18 LVS shorts
+     - 
+     - `R30 <R30_top_route_and_final_with_the_fitted_layer_rc.rst>`_
 
 The RTL column names the commit whose RTL the run used. R3 and R4 were
 first made on that RTL before it was committed, and then repeated on a clean
@@ -417,10 +428,14 @@ detailed route on b667c18, its ECO on 8394299), and the slice's ECO with
 eight and its GDS, clock report, sign-off run and checks with three.
 R29 ran make in the working tree from an empty build folder with eight
 threads for the slice (its sign-off run three) and twelve for the top.
+R30 ran make in the working tree of 70cee84 with twelve threads for the
+top (eleven for its sign-off run), with the slice's databases and views
+held (``make -o``), the project's checks with three threads and flat
+timing and the IR sum with eight.
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` writes; it
 is a generated file. Its slice rows come from the slice's sign-off run
 of R28 on the slice rebuilt in R27 (R18's layout figures; the bench and
-power figures follow the mended RTL), and its
-top rows from the top's final layout that make built in R25, with R23's
-ECO, on the RTL before R26's mends.
+power figures follow the mended RTL; R29's run of the rebuilt slice read
+the same), and its top rows from the top's sign-off run of R30, on the
+mended RTL.

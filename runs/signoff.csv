@@ -1,23 +1,23 @@
 name,figure,value
 geyser_vfu,bench_merge_width,2
-geyser_vfu,bench_return_latency,9
+geyser_vfu,bench_return_latency,11
 geyser_vfu,bench_vec4_cycles,16
-geyser_vfu,bench_workload_end_ns,4319
+geyser_vfu,bench_workload_end_ns,12097
 geyser_vfu,bench_workload_start_ns,402.5
-geyser_vfu,cell_area_um2,10501.8
+geyser_vfu,cell_area_um2,10749
 geyser_vfu,core_area_um2,217720
 geyser_vfu,die_area_um2,219864
 geyser_vfu,excepted_endpoints,456
 geyser_vfu,exceptions,8
-geyser_vfu,hold_slack_ns,0.000111
+geyser_vfu,hold_slack_ns,-0.069408
 geyser_vfu,max_delays_ns,11
 geyser_vfu,period_ns,1
-geyser_vfu,power_mw,360.458
-geyser_vfu,setup_slack_ns,-0.411684
-geyser_vfu,synth_cells,41876
-geyser_vfu,timed_endpoints,49848
+geyser_vfu,power_mw,370.066
+geyser_vfu,setup_slack_ns,-0.255285
+geyser_vfu,synth_cells,41974
+geyser_vfu,timed_endpoints,50576
 geyser_vfu,vec4_fetch_cost,32
-geyser_vfu,wire_length_um,1.45764e+06
+geyser_vfu,wire_length_um,1.43842e+06
 vfu_slice,bench_merge_width,2
 vfu_slice,bench_return_latency,11
 vfu_slice,bench_vec4_cycles,16
