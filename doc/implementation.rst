@@ -71,8 +71,9 @@ The flow stops with an error on:
   and ``VSS`` after the grid and after placement),
 - a port without a place, or a pin group that does not fit its span,
 - illegal placement (``check_placement``),
-- global route overflow, or setup or hold slack below -70 ps after repair at
-  global route, which stops the flow before detailed routing,
+- global route overflow, or setup or hold slack after repair at global route
+  below -70 ps (the slice) or -90 ps (the top, whose plan sets
+  ``route(start_slack)``), which stops the flow before detailed routing,
 - a clock tree outside the limits of its clock report,
 - a cell without layout in the GDS, other than the SRAM macros, whose kit
   views have none.
@@ -464,13 +465,20 @@ After routing, slew and capacitance are repaired, then setup to the stage
 margin and hold, each followed by an incremental route. The stage saves a
 picture of the congestion, ``reports/<level>.global_route.png``, also when
 global route fails, and stops when setup or hold slack is below -70 ps at
-either level.
+the slice or -90 ps at the top.
 
 Detailed route (``flow/scripts/route.tcl``) follows the global route's
 guides on the same layers. Antennas are checked after it and repaired, with
 another detailed route, for up to three rounds. ASAP7's technology LEF has no
 antenna rules, so the check finds nothing. The router's remaining violations
 are counted from ``reports/route.drc.rpt``.
+
+The post-route ECO (``flow/scripts/eco.tcl``) extracts the routed database,
+repairs it on the extracted parasitics, routes the nets that it touched
+again, and keeps the routed database where its result is worse. It writes
+``5_eco.odb``, which the final stage reads. A level whose plan sets
+``plan(eco) 0`` takes its routed database as ``5_eco.odb`` unchanged; the
+top's plan does so.
 
 Final views
 -----------
