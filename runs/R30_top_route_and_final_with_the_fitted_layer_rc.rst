@@ -1,5 +1,5 @@
 R30: the top routed to GDS on the mended RTL with the fitted layer RC
-====================================================================
+=====================================================================
 
 R29 left the top's global route with the layer RC fitted to the slice's
 extraction at -82.5 ps of setup and -43.8 ps of hold, past the -70 ps
